@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding is a concrete case worked
+through the plan. Severity S is serious and m minor. The last column names the bench
+run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the finding.
+A second reading of the plan added D1 to D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 40 35 16
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - One 512-beat summary response holds the in-order data-in port, and an 8-beat lane
+       buffer runs dry, so each lane idles about 340 cycles a column (5.82 B/cycle).
+     - Summaries load as 128 requests of four beats, at most two outstanding, and a lane
+       chunk request wins arbitration.
+     - workload (``lane_bytes_per_cycle`` over columns whose load overlaps decode)
+   * - R2
+     - S
+     - A lane gets its next block only after it finishes decoding, so every block start
+       waits the fetch latency (5.54 B/cycle at 50 cycles).
+     - A lane is free for its next block once the last response of the current block is
+       in its buffer. The specification states the 64-cycle latency the buffer covers.
+     - workload at 64 cycles of fetch latency
+   * - R3
+     - S
+     - One SRAM port: an unaligned 16-byte match needs two reads and a write, offsets 9
+       to 20 stall on a just-written word, one literal and an 8-byte match give 4.5
+       B/cycle.
+     - 48 decoded bytes in flops, last read words tagged by address, the rate derived in
+       port cycles per sequence.
+     - workload; offsets (offsets 1 to 48 and longer at every word alignment)
+   * - R4
+     - S
+     - Only the oldest lane is drained; an 8-entry queue stalls a younger lane after 1/8
+       of its block.
+     - Per-lane buffers of 16 compact entries for the stated density of one hit per 256
+       bytes.
+     - workload
+   * - R5
+     - S
+     - Hit queues inside a gated lane: a short last block's hits are never drained, and a
+       power-down with ``hit_tready`` low loses hits.
+     - Hit buffers in PD_TOP on the free-running clock; power-down only after the end
+       record is accepted.
+     - basic (short last block, ``hit_tready`` held low at search end)
+   * - R6
+     - S
+     - The kit's SRAM models OR writes into the old word and read unknown with chip enable
+       low, so second blocks, later columns and March C- read wrong data.
+     - Own models with a plain write in every simulation; read data used only in the
+       cycle after a read.
+     - every run (several columns and blocks per lane); bist
+   * - R7
+     - S
+     - In scan shift the sequencer's flops shift, so the clamps toggle with pattern data
+       and ``rail_req`` toggles at the port.
+     - Gates forced by ``test_mode`` after the sequencer.
+     - scan shift simulation on the final netlist (scripts/)
+   * - R8
+     - S
+     - After ``rst_n`` alone the ``rail_ack`` synchronizer reads low at once and a start
+       raises ``rail_req`` while the real acknowledge is still high.
+     - ``rail_req`` changes only when the synchronized acknowledge equals it; reset state
+       is request low, clamped, waiting for acknowledge low.
+     - power; resets
+   * - R9
+     - S
+     - BIST starts, the lanes power up, but "no search and lanes idle" powers them down
+       again and the history SRAMs read clamped zeros.
+     - BIST holds the rail and the lane clocks; BIST and search refuse each other with
+       ``pslverr``.
+     - bist (started from lanes off)
+   * - R10
+     - S
+     - After ``rst_n`` alone, responses to old requests are taken as new; a toggle
+       crossing fires when either side resets alone; a START completes while the clk
+       domain is in reset.
+     - Flush on a spare tag after reset or abort; four-phase crossings whose reset value
+       means no request; ``pready`` held low while the clk domain is in reset.
+     - resets
+   * - R11
+     - S
+     - Literals "abcdefgh" and "abc" at one offset but decided in different cycles leave
+       out of order.
+     - A start position is decided only when the 7 following bytes are decoded or the
+       block ends.
+     - basic (overlapping literals across group boundaries)
+   * - R12
+     - S
+     - IR drop judged at the whole workload's power, far below peak for VDD.
+     - Power window locked to one summary load while every lane decodes; 2.4% there.
+     - sign-off ir with the window ``peak_start_ns`` to ``peak_end_ns``
+   * - R13
+     - S
+     - The lane band holds about 74% of the cell area at 86 to 98% density after repair.
+     - Lane band sized for at most 60% local density after repair; lane estimate 11,000
+       cells.
+     - floorplan check (scripts/check_floorplan.tcl)
+   * - R14
+     - S
+     - An outline sized from synthesized area ends at 55 to 58% after scan, tree, repair
+       and hold buffers.
+     - Utilization defined on the final routed layout, outline from a final-area
+       estimate.
+     - utilization check on the final layout
+   * - R15
+     - S
+     - Folding a read word into 32 bits hides an address fault that returns all ones for
+       all zeros.
+     - Read data enters the MISR in 32-bit slices over successive cycles.
+     - bist_fault
+   * - R16
+     - m
+     - Bank channels of 12 um get no taps.
+     - Channels of at least 14 um.
+     - sign-off placement taps; early run
+   * - R17
+     - m
+     - Loading column c+2 overwrites a held mask; matcher window not cleared; cross-block
+       occurrences; start during a search; clamps to 0 on active-low flags; a missing
+       response hangs; read-path budget line.
+     - Summary requested only with a mask slot free; window cleared at block start;
+       cross-block occurrences not reported; START refused during a search; no
+       active-low lane output; ABORT with flush; budget corrected.
+     - workload; basic; abort
+   * - R18
+     - m
+     - The locked ceiling of 100,000 cells read as relaxing the 50,000 target.
+     - None needed: ``LANES`` sets the size.
+     - first synthesis (runs/synthesis.rst)
+   * - D1
+     - S
+     - ``rst_n`` alone pulses while an APB write to a clk-side register waits for its
+       acknowledge. The acknowledge returns to 0 while the request stays high, the
+       receiver waits for the request to fall first, and ``pready`` never rises. A reset
+       first synchronizer stage shows a false low instead and a START runs twice.
+     - The clk-domain reset is synchronized into ``pclk``. On seeing it the slave drops
+       its request, ends the access with ``pslverr`` and waits for the acknowledge to be
+       low. No synchronizer stage has a reset.
+     - resets (reset start swept over every pclk cycle of an access)
+   * - D2
+     - S
+     - The reset synchronizer's asynchronous assertion travels through the reset tree to
+       the D side of every flop and to the hit port gating within one clock edge, so
+       ``hit_tvalid`` can be captured high with some ``hit_tdata`` bits already cleared.
+     - Two plain flops after the synchronizer; every synchronous reset and port gate is
+       driven from the last one, and the minimum reset length includes them.
+     - structure of rtl/cells/reset_sync.sv; timing of the reset tree as an ordinary
+       synchronous path
+   * - D3
+     - S
+     - An abort sends flush F1, ``rst_n`` sends F2, and F1's echo ends F2's discard early,
+       so a later search takes stale summary beats as its own.
+     - Flushes carry a 14-bit number that neither ``rst_n`` nor abort clears, echoed in
+       the empty beat; discard ends only on the latest number.
+     - resets (abort, reset, abort with responses held back)

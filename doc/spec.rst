@@ -1,0 +1,431 @@
+=====================================
+Marbella-GREP engine specification
+=====================================
+
+Marbella-GREP is the compressed-search engine of a storage-array controller, which
+holds four of them. A file is stored as columns of 64 LZ4 blocks, each compressed
+independently and at most 4 KiB once decoded. Every block has a 2,048-bit trigram
+summary in eight partitions of 256 bits. For each column the engine loads the
+summaries, prunes the column with a partitioned Bloom filter built from up to four
+required literals, fetches the surviving blocks in order, decodes them in parallel
+lanes and reports every occurrence of every literal inside a block as a hit record, in
+file order.
+
+The engine is one flat block, ``grep_engine``, in ASAP7 at 1.0 GHz. It holds 8 summary
+banks and one history SRAM per lane. The lanes and their history SRAMs are on a switched
+supply, VDD_LANE, which the power manager turns off at its regulator when no search is
+queued. Everything else is on VDD, and VSS is shared.
+
+The ports, registers, record formats and the outcome of every collision between
+requests are given in the interface specification (doc/interface.rst). This document
+covers the architecture, the sizes and margins behind it, clocking, resets, power and
+test.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Domain
+   * - ``din_stage``
+     - register slice on data in, routing by the outstanding-request record, flush and
+       discard after reset or abort
+     - PD_TOP
+   * - ``probe_unit``
+     - summary banks, literal trigrams, eight hashes, bank reads, AND tree, survivor mask
+     - PD_TOP
+   * - ``block_scheduler``
+     - column sequencing, fetch requests, chunk credits, lane assignment, order of blocks
+     - PD_TOP
+   * - ``lane`` (``LANES`` copies)
+     - input buffer, LZ4 parser, copy engine, 48-byte window, read-word cache, history
+       SRAM, matcher and hit release
+     - PD_LANE
+   * - ``hit_merger``
+     - per-lane hit buffers, order FIFO, in-order drain, hit port
+     - PD_TOP
+   * - ``apb_regs``
+     - APB slave on ``pclk``, request and acknowledge crossing, registers on ``clk``
+     - PD_TOP
+   * - ``mbist``
+     - March C- on every macro, MISR
+     - PD_TOP
+   * - ``lane_power_seq``
+     - rail handshake, clamp enable, lane reset and lane clock enables
+     - PD_TOP
+   * - ``pass_through``
+     - two flop stages on the neighbour's 272-bit read bus
+     - PD_TOP
+   * - clamps
+     - one library gate on every lane output that enters PD_TOP
+     - PD_TOP
+
+The lane count is the parameter ``LANES`` (package ``grep_engine_pkg``). The macro count
+is 8 + ``LANES``. The count chosen after the first synthesis, and the reason, are
+recorded in runs/synthesis.rst.
+
+Operation
+=========
+
+Software writes the literals, the first column and the column count, then writes START.
+The engine powers the lanes up if they are off and runs the columns in order.
+
+Summary load
+------------
+
+The scheduler requests a column's summaries as 128 requests of four beats. Beat 2w
+carries word w of banks 0 to 3 and beat 2w+1 word w of banks 4 to 7, so every beat
+writes four banks once and no write mask is needed. Word w of bank k holds bit w of
+partition k of all 64 blocks, bit b for block b. At most two summary requests are
+outstanding at a time and a lane's chunk request always wins arbitration, so a summary
+load holds the data-in port for at most eight beats ahead of any lane chunk.
+
+Probe
+-----
+
+The probe unit walks the trigrams of the literals of three bytes or more, one per
+cycle, in the order literal 0 to 3 and position ascending. A literal of n bytes has n-2
+trigrams, so a search has at most 24. Each trigram is hashed into one 8-bit address per
+bank. The eight 64-bit reads are ANDed and registered in the cycle in which the read
+data arrives, then ANDed into the survivor mask. A literal shorter than three bytes
+prunes nothing. The hash functions are given in the interface specification.
+
+Fetch and lane assignment
+-------------------------
+
+The scheduler holds two survivor masks, one being drained and one being built, and
+requests the next column's summaries only while a mask slot is free. The summaries of
+column c+1 therefore load while the lanes decode column c. That overlap is the peak
+load of the block.
+
+Survivors are requested in ascending block order. A block goes to the lowest-numbered
+lane that is not fetching a block and holds fewer than two. A lane's data comes in
+chunks of 128 bytes, and a chunk is requested only when the lane has a free input slot
+for it, so no response ever waits at the port. A lane becomes free for its next block
+as soon as the last response of its current block has arrived, not when it finishes
+decoding, which hides the fetch latency. A response of fewer than 128 bytes ends a
+block. Requests already issued past the end return an empty beat and are dropped by
+``din_stage``, which gives their slot back at once.
+
+Decode
+------
+
+Each lane parses LZ4 sequences into a command queue and a copy engine executes them.
+Decoded bytes come out at up to 8 per cycle. The history SRAM holds the decoded block as
+256 words of 16 bytes and has one port, so match copies share it between reads and
+writes. The last 48 decoded bytes are held in flops (the word being assembled and the
+last two completed words), and the last words read are kept tagged by address. A match
+whose source lies within the flop window needs no read, and a source in the previous
+log line is seldom read twice, because consecutive matches in a log line read the same
+words of the line before.
+
+Matching and hit release
+------------------------
+
+The decoded stream goes to the matcher in 8-byte groups aligned to the block. The start
+positions of a group are decided when the next group arrives, because by then the seven
+bytes that follow each of them are known, or at the end of the block. Hits therefore
+leave in offset order and then literal order. The matcher's history is cleared at block
+start, so an occurrence across a block boundary is not reported, because blocks are
+independent.
+
+Hits go to one buffer per lane in PD_TOP, on the free-running clock, as 20-bit entries
+(kind, offset, literal, error code). The merger adds column and block. It drains only
+the lane holding the oldest block in flight, taken from the order FIFO that the
+scheduler fills as it assigns blocks. A malformed block gives an error record after its
+hits, sets a sticky status bit, and the search goes on with the next block. Every search
+ends with one end record carrying ``hit_tlast``.
+
+Sizes and margins
+=================
+
+Input buffer and fetch latency
+------------------------------
+
+The stated fetch latency is 64 cycles from the request handshake to the first beat of its
+response. Each lane has three slots of one chunk (128 bytes). When a slot frees, the
+lane still holds up to 256 bytes, and its refill arrives within 64 + 4 + 8 = 76 cycles
+(latency, four beats, and at most eight beats of another response ahead of it). The lane
+therefore never waits for input while it consumes at most 256 / 76 = 3.4 compressed
+bytes per cycle, which at 6 decoded bytes per cycle holds for any compression ratio above
+1.8. The workload's ratio is given in runs/workload.rst.
+
+Hit buffers and hit density
+---------------------------
+
+The stated hit density is one hit per 256 decoded bytes, 16 hits in a 4 KiB block. A
+lane that is not the oldest must hold (LANES-1)/LANES of its block's hits while the oldest
+block drains, 12 entries at four lanes and 13 at five, plus the block-end entry. Each
+lane's buffer holds 16 entries. The order FIFO holds 16 blocks, against at most two per
+lane.
+
+Lane rate
+---------
+
+The lane rate is counted in port cycles of the history SRAM per sequence. A sequence of
+L literal bytes and a match of M bytes at offset D adds L + M bytes to the block, which
+costs (L + M) / 16 word writes. A match with D over 40 reads the words of its source that
+are not in the window or the read cache, about M / 16 words for a source in the previous
+line, plus one at the start of a source that is not continued from the last match. The
+output side takes ceil(L / 8) + ceil(M / 8) cycles, and the parser runs ahead in its
+queue. On the workload's mix (runs/workload.rst) the port needs fewer cycles per
+sequence than the output side, so the output rate sets the lane rate. The measured
+figure is the bench's ``lane_bytes_per_cycle`` (decoded bytes of all fetched blocks over
+LANES times the cycles from the first chunk beat to the end record).
+
+Summary read path
+-----------------
+
+The read data of the banks arrives 218 ps after the clock, derated by 10% for the
+typical-only Liberty view to 240 ps. Four gate levels of AND, about 100 ps at the slow
+corner, the wire from the bank row to the survivor register, the flop's setup and 30 ps
+of uncertainty come to about 450 ps of the 1,000 ps period. The banks therefore sit in one
+row with the AND tree and the survivor register directly above it.
+
+Pass-through bus
+----------------
+
+The 272-bit read bus of the neighbouring block enters on the south edge, passes two flop
+stages and leaves on the north edge with bit i at the same x on both edges. Each port
+has 500 ps outside the block, which leaves about 470 ps from port to stage 1 and from
+stage 2 to port after the clock tree. Stage 1 stands at the south end and stage 2 at the
+north end of a corridor just east of both macro bands, outside PD_LANE and on VDD. The
+wire from stage 1 to stage 2 crosses the die in one cycle on M5 and M7.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as wide as tall. Utilization counts standard cells
+(fill and decap aside) and macros over the core area, on the final routed layout, and
+must be 52%. The outline is sized from a final-area estimate: synthesized area plus scan
+(about 12%), the clock tree and repair (8 to 24%) and hold buffers on macro inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north band
+     - PD_LANE, flush with the north edge: each lane's logic beside its history SRAM, in a
+       slot on the SRAM's pin side, sized for at most 60% local density after repair
+   * - south band
+     - the eight summary banks in one row flush with the south edge, as four mirrored
+       pairs whose pins face a shared channel at least 14 um wide, with the first AND
+       level in each channel and the rest of the tree and the survivor register above
+       the row
+   * - middle spine
+     - probe unit, scheduler, hit merger, BIST controller, and the clamps along the
+       PD_LANE boundary
+   * - west strip
+     - data-in and fetch pins and ``din_stage``
+   * - corridor
+     - about 18 um wide, east of both macro bands, outside PD_LANE: the pass-through
+       stages and their wires
+   * - east strip
+     - hit output registers, APB, power sequencer, with their pins
+
+Signals route on M1 to M7. M8 and M9 carry only power. Bumps stand on a 50 um grid over
+the block, VSS alternating with power, and the power bumps over PD_LANE carry VDD_LANE.
+The outline, region coordinates and bump map are generated by the floorplan script and
+listed in doc/integration.rst.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Contents
+   * - ``clk``
+     - 1.0 ns
+     - 30 ps, 10 ps
+     - all datapath logic, macros, lanes (through one clock gate per lane)
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 300 ps, 10 ps
+     - the APB slave's half of the register crossing
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast
+corners, with 5% on-chip variation on cells and nets and 10% on the macros, whose view
+is typical only. Figures that rest on the macros' typical-only view are estimates.
+
+Each lane's clock gate is enabled while the lane holds a block or has a response
+outstanding, while BIST uses its macro, and while the power sequencer holds the lanes in
+reset after power-up. Each summary bank's clock is gated to its access cycles. Every
+clock gate's test enable is driven by ``scan_en``.
+
+Crossings
+---------
+
+Every register access crosses from ``pclk`` to ``clk`` as a four-phase request and
+acknowledge. Address, write flag and write data are held while the request is high, and
+read data and the error flag are held while the acknowledge is high. The clk side acts
+only on a rising request after it has seen the request low since its own reset.
+``rail_ack`` is asynchronous and passes a two-flop synchronizer. The reset of each domain
+is synchronized into the other. No synchronizer stage carries a reset.
+
+Resets
+======
+
+Each domain has a reset synchronizer that asserts asynchronously and releases
+synchronously, followed by two plain flops. Every other flop resets synchronously from
+the last of these, so the asynchronous assertion never reaches synchronous logic or a
+port untimed. The kit's scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n`` alone
+     - 60 ns, with both clocks running
+     - the whole clk domain: search and BIST stop without an end record, lanes are reset
+       and powered down, hit buffers are emptied; after release one flush is sent before
+       any other fetch request; the APB access in progress ends with ``pslverr``
+   * - ``presetn`` alone
+     - 60 ns, with both clocks running
+     - the APB slave only; a search or BIST goes on and the registers keep their values
+   * - both together
+     - 60 ns
+     - both of the above, and the flush counter
+
+The 60 ns cover the four clk stages of the reset pipeline, the two pclk stages in which
+the APB slave sees the clk-domain reset, and one pclk cycle to end the access in
+progress, with margin.
+
+A port's handshake outputs are held inactive while the logic behind it is in reset:
+``din_tready``, ``fetch_valid`` and ``hit_tvalid`` are low while the clk domain is in
+reset, and ``pready`` stays low for new accesses until the clk domain is out of reset.
+
+Flush after reset or abort
+--------------------------
+
+Responses to requests issued before a reset or abort can still arrive afterwards. After
+``rst_n`` or an abort, ``din_stage`` sends one flush request carrying a 14-bit flush
+number and discards every beat until the empty beat that echoes that number. The flush
+counter is cleared only by a reset of both domains together, so an old flush's echo never
+ends a later flush.
+
+Power domains
+=============
+
+PD_LANE is one rectangle holding every lane and its history SRAM, with its own VDD_LANE
+grid. VSS is shared and joined in metal. Every lane output that enters PD_TOP, the lane
+scan-outs included, passes a library gate in PD_TOP that holds it at its inactive level
+(0) while the lanes are isolated. Inputs into PD_LANE need no clamp. The power intent is
+upf/grep_engine.upf.
+
+Power sequence
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``rail_req``
+     - Lanes
+     - Leaves when
+   * - wait for ack low (reset state)
+     - 0
+     - clamped, in reset, clock off
+     - synchronized ``rail_ack`` is 0
+   * - off
+     - 0
+     - clamped, in reset, clock off
+     - a search or BIST is started
+   * - wait for ack high
+     - 1
+     - clamped, in reset, clock off
+     - synchronized ``rail_ack`` is 1
+   * - reset
+     - 1
+     - clamped, clock on, reset held 16 cycles
+     - 16 cycles
+   * - release
+     - 1
+     - clamped, out of reset
+     - 2 cycles
+   * - on
+     - 1
+     - open (STATUS.LANES_ON)
+     - no search or BIST, every lane idle, end record accepted
+   * - stop
+     - 1
+     - clock off, then clamped and in reset
+     - 2 cycles
+   * - wait for ack low
+     - 0
+     - clamped, in reset, clock off
+     - synchronized ``rail_ack`` is 0
+
+``rail_req`` changes only when the synchronized ``rail_ack`` equals it. A start during
+power-down is served once the lanes are off, by a new power-up. After ``test_mode`` is
+set, library gates after the sequencer open the clamps, hold ``rail_req`` high and
+release the lane reset, so that scan shift reaches the lane chains.
+
+In the ``lanes_off`` timing mode, case analysis holds the clamps on and the lane clock
+enables low.
+
+Test
+====
+
+Scan
+----
+
+Every flop is on a scan chain except those listed below. No chain mixes supplies or
+clocks. Lane chains stay inside PD_LANE and leave through a clamp. Shift runs at 100 MHz
+on both clock ports, with ``scan_en`` and ``test_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+   * - 0 to LANES-1
+     - lane l, on its gated clock, VDD_LANE
+   * - LANES, LANES+1
+     - clk-domain flops on VDD
+   * - LANES+2
+     - pclk-domain flops on VDD
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops left off the chains
+     - Reason
+   * - the two asynchronous flops of each reset synchronizer
+     - the kit has no scan flop with an asynchronous reset
+
+Memory BIST
+-----------
+
+BIST runs March C- on every macro, one at a time, started over APB, after powering the
+lanes up: summary banks 0 to 7, then the history SRAMs of lanes 0 to LANES-1. The
+elements are w0 up, (r0, w1) up, (r1, w0) up, (r0, w1) down, (r1, w0) down and r0 up,
+with all-zeros and all-ones words. Every read word enters a 32-bit multiple-input
+signature register in 32-bit slices, low slice first, one slice per cycle, so no two bits
+of one word are ever XORed together (an address fault that returns an all-ones word for
+an all-zeros word changes the signature). The register implements x^32 + x^22 + x^2 + x +
+1 in Galois form, starts at all ones and is read by software from BIST_SIGNATURE. For a
+nonsingular register of R bits the aliasing probability tends to 2^-R ("Parallel
+self-test and the synthesis of control units", section 4, Lemma 3), so about 2.3e-10 here.
+
+The simulation model of the summary bank has a fault hook for the bench. With the
+plusarg ``+sram_fault``, every bank returns, for a read of an address whose bits 7:4 are
+0001, the word stored at that address with bit 0 inverted. The signature must then
+differ from the fault-free one.
+
+Simulation models
+=================
+
+The kit's SRAM models OR each write into the old word and drive read data unknown
+whenever chip enable is low. The project uses its own models (sim/) with a plain write,
+read-first behaviour and read data held while chip enable is low, in every simulation.
+The design uses read data only in the cycle after a read.
