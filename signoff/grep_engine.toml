@@ -1,0 +1,65 @@
+include = ["signoff/grep_engine.limits.toml", "flow/power_sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/syn/grep_engine.synth.v"
+def = "build/pnr/7_final.def"
+gds = "build/pnr/grep_engine.gds"
+
+# timing modes, the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "lanes_off"
+sdc = ["constraints/lanes_off.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# summary banks and history memories, with the own plain-write models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets assert asynchronously and release through their own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rail_ack"]
+reason = "the power manager's acknowledge is asynchronous and enters the sequencer through a two-flop synchronizer"
+
+# reset indications between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.sync_stage[1]*", "u_prst_sync.sync_stage[1]*"]
+reason = "each domain sees the other's synchronized reset through a two-flop synchronizer"
+
+# apb request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.req$*", "u_regs.u_engine.ack$*"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.req_addr*", "u_regs.u_bridge.req_write*", "u_regs.u_bridge.req_wdata*", "u_regs.u_engine.ack_rdata*", "u_regs.u_engine.ack_err*"]
+reason = "address, write flag and write data are held while the request is high, read data and error while the acknowledge is high, and each side samples them only after its synchronized handshake bit"
+
+# scan is stitched in layout: scan_in and scan_out exist in the RTL but are
+# rewired, and the clock gates' test enables are joined to scan_en
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the test enables of inferred clock gates are connected after synthesis"
