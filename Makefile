@@ -52,7 +52,7 @@ FINAL_LIBS ?= $(foreach corner,ss tt ff,$(FINAL_DB:.odb=)_$(corner).lib)
 PLACE_DEF ?= $(PLACE_DB:.odb=.def)
 PLACE_NETLIST ?= $(PLACE_DB:.odb=.v)
 
-.PHONY: synth floorplan place cts route finish gds views eqcheck signoff early ci ci-flow check-floorplan check-placed bench clean
+.PHONY: synth floorplan place cts route finish gds views equivalence signoff early ci ci-flow check-floorplan check-placed bench clean
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -77,7 +77,7 @@ views: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF)
 # Equivalence of the last netlist of the flow through placement; another
 # netlist is named by EQ_NETLIST (for example the synthesized one).
 EQ_NETLIST ?= $(PLACE_NETLIST)
-eqcheck: $(patsubst $(BUILD)/%.v,$(BUILD)/eq/%.pass,$(EQ_NETLIST))
+equivalence: $(patsubst $(BUILD)/%.v,$(BUILD)/eq/%.pass,$(EQ_NETLIST))
 
 # continuous integration: the sources' checks, then the flow's early gate
 ci:
@@ -87,7 +87,7 @@ ci:
 # The flow's early gate, as run in CI: synthesis, placement, the placed
 # design's own check, equivalence of its netlist and sign-off's early run.
 ci-flow: $(PLACE_DB)
-	$(MAKE) check-placed eqcheck early
+	$(MAKE) check-placed equivalence early
 
 # The placed design is held to the constraints of the modes whose clocks all
 # run. In lanes_off case analysis stops the lane clocks and the clock gates
