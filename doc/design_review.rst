@@ -36,7 +36,7 @@ A second reading of the plan added D1 to D3.
      - One SRAM port: an unaligned 16-byte match needs two reads and a write, offsets 9
        to 20 stall on a just-written word, one literal and an 8-byte match give 4.5
        B/cycle.
-     - 48 decoded bytes in flops, last read words tagged by address, the rate derived in
+     - 128 decoded bytes in flops, four prefetched read words and reuse of the last, the rate derived in
        port cycles per sequence.
      - workload; offsets (offsets 1 to 48 and longer at every word alignment)
    * - R4

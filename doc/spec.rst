@@ -41,7 +41,7 @@ Units
      - column sequencing, fetch requests, chunk credits, lane assignment, order of blocks
      - PD_TOP
    * - ``lane`` (``LANES`` copies)
-     - input buffer, LZ4 parser, copy engine, 48-byte window, read-word cache, history
+     - input buffer, LZ4 parser, copy engine, 128-byte window, read-word queue, history
        SRAM, matcher and hit release
      - PD_LANE
    * - ``hit_merger``
@@ -113,14 +113,17 @@ block. Requests already issued past the end return an empty beat and are dropped
 Decode
 ------
 
-Each lane parses LZ4 sequences into a command queue and a copy engine executes them.
-Decoded bytes come out at up to 8 per cycle. The history SRAM holds the decoded block as
-256 words of 16 bytes and has one port, so match copies share it between reads and
-writes. The last 48 decoded bytes are held in flops (the word being assembled and the
-last two completed words), and the last words read are kept tagged by address. A match
-whose source lies within the flop window needs no read, and a source in the previous
-log line is seldom read twice, because consecutive matches in a log line read the same
-words of the line before.
+Each lane parses LZ4 sequences into a four-entry command queue, and a copy engine
+executes them. Decoded bytes come out at up to 8 per cycle, and one cycle can carry the
+end of one command and the start of the next. The history SRAM holds the decoded block
+as 256 words of 16 bytes and has one port, so match copies share it between reads and
+writes. The last 128 decoded bytes are held in flops, so a match whose source lies
+within them, overlapping copies included, needs no read. Farther sources are read ahead
+into a queue of four prefetched words, and the last word read is reused when the next
+match starts inside it, so a source in the previous log line is seldom read twice.
+Completed words wait in the flop window and are written when the port is free, so reads
+go first. A window of 64 bytes was tried and gave 6.58 bytes per cycle on log text,
+because the port was then busy 96% of the time.
 
 Matching and hit release
 ------------------------
