@@ -741,7 +741,7 @@ resource. Where it says that the order is free, either outcome is correct.
      - no new request is issued after the one being presented, the lanes and hit buffers are cleared, a flush is issued, and once its response has arrived the end record is sent with aborted set and ABORTED is set
    * - ABORT while a hit or error record is presented
      - the presented record is transferred, then the end record with aborted set follows
-   * - ABORT while the end record is presented
+   * - ABORT once the end record has entered the output stage (presented, or waiting behind a stalled record)
      - no effect, the end record is transferred with aborted clear
    * - ABORT during power-up
      - the search ends as above, the power-up completes and power-down follows
