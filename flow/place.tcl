@@ -10,6 +10,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 
 # chains by location, then the placement that counts
 stitch_scan_chains
+
+# one buffer at every signal port, so that each port drives or loads one known cell
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_unbuffered_ports BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $density
 write_db $layout_dir/3_1_global.odb
 

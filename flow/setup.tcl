@@ -311,3 +311,28 @@ proc constrain_pin_sides {} {
   set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region "left:*"
   set_io_pin_constraint -pin_names [get_ports {hit_* pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr rail_* scan_* test_mode}] -region "right:*"
 }
+
+# A port whose net still meets logic directly gets a buffer of its own: the
+# placer's port buffering leaves out inputs under case analysis and nets that
+# the scan stitcher rewired. Clock ports get the tree's root buffer instead.
+proc buffer_unbuffered_ports {cell} {
+  set added 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[lsearch -exact {clk pclk} [$bterm getName]] >= 0} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $cell \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    incr added
+  }
+  puts "port buffers added: $added"
+}
