@@ -72,7 +72,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=malformed",
+      "+test=offsets",
+      "+test=resets",
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=power",
+      "+test=bist",
+      "+test=bist_fault +sram_fault",
+      "+test=abort"
     ]
   },
   "spec": "doc/spec.rst",
