@@ -6,6 +6,9 @@ POPPY := poppy
 EQCHECK := eqcheck
 OPENROAD := openroad
 
+# every command above, for CI to look for before it starts
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
+
 # the place-and-route command, as the flow's stages call it
 PNR := $(LAYPNR) -no_splash
 
@@ -64,8 +67,8 @@ $(BUILD)/syn/%.synth.v: $(BUILD)/syn/%.inputs
 # folder of build/eq/NAME with its inputs in in/. The scan outputs come off
 # both sides, since layout rewires them, and only exit 0 passes.
 EQ_LIBS = $(subst $() ,$(comma) ,$(strip $(SLOW_LIBS)))
-EQ_DROP_SCAN_OUT = s{(module\s+\w+\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } map { s/^\s+|\s+$$//gr } split(/,/, $$2)) . $$3}se; \
-  s{^(\s*)output\s+((?:\[\d+:0\]\s*)?)scan_out\s*;}{$$1wire $$2scan_out;}m
+EQ_DROP_SCAN_OUT = s{(module\s+$(TOP)\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } map { s/^\s+|\s+$$//gr } split(/,/, $$2)) . $$3}se; \
+  s{(module\s+$(TOP)\b.*?^\s*)output\s+((?:\[\d+:0\]\s*)?)scan_out\s*;}{$$1wire $$2scan_out;}ms
 
 define run_eqcheck
 	cd $$(realpath $(@:.pass=)) && timeout 4000 $(EQCHECK) --config job.yaml > run.log 2>&1; \
@@ -97,6 +100,10 @@ $(BUILD)/eq/pnr/%.pass: $(BUILD)/eq/pnr/%.inputs $(BUILD)/eq/syn/$(TOP).synth.pa
 
 # simulation: each run of the bench, by its plusargs in the design description
 SIM_THREADS := 2
+
+# four-state simulations of the own checks, which append their bench's name
+SIM_4STATE := $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
+
 BENCH_RUNS_TEXT = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))'
 $(BUILD)/sim/bench.inputs: $(RTL_FILES) $(BENCH_FILES) $(DESIGN) FORCE
 	$(call content_stamp,$(shell $(POPPY) --version))
@@ -114,11 +121,6 @@ $(BUILD)/sim/bench.pass: $(BUILD)/sim/bench.inputs
 # place and route: $(call pnr_run,SCRIPT,LOG) runs one step
 PNR_THREADS := 4
 pnr_run = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
-
-# layouts and their netlists leave the place-and-route database as DEF and Verilog
-$(BUILD)/pnr/%.def $(BUILD)/pnr/%.v: $(BUILD)/pnr/%.odb
-	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(@D)/$*.def $(@D)/$*.v > $(@D)/$*.export.tcl
-	$(call pnr_run,$(@D)/$*.export.tcl,$(@D)/$*.export.log)
 
 # the placed design's own check, once for each mode's constraints
 .SECONDEXPANSION:
