@@ -16,62 +16,89 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SDC := constraints/func.sdc
 SYNTH_NETLIST := $(BUILD)/syn/$(TOP).synth.v
 
-# Stages are redone when the content of their inputs changes, not their dates.
-# A stamp holds the sha256 of its prerequisites and of the settings given as
-# argument; it is rewritten only when that text changes. Use it as the only
-# prerequisite of the stage, with FORCE among the stamp's own prerequisites.
-define content_stamp
-@mkdir -p $(@D)
-@{ sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' '$(subst ','"'"',$(1))'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
-endef
+CLEAN_DIRS := $(BUILD)/syn $(BUILD)/eq $(BUILD)/sim $(BUILD)/handoff $(BUILD)/check $(BUILD)/checks \
+  $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/steps
 
-.PHONY: FORCE
-FORCE:
-
-# stamps and other files made on the way are kept
-.SECONDARY:
-
-CLEAN_DIRS := $(BUILD)/syn $(BUILD)/eq $(BUILD)/sim $(BUILD)/handoff $(BUILD)/check $(BUILD)/pnr $(BUILD)/signoff
-
+# tool command lines, then the layout's stages, which also hold the content stamps
 include tools/tools.mk
 include flow/flow.mk
 
-# physical stages, whose recipes live in the flow's make include
-FLOORPLAN_DB ?= $(BUILD)/pnr/1_floorplan.odb
-PLACE_DB ?= $(BUILD)/pnr/3_place.odb
-CTS_DB ?= $(BUILD)/pnr/4_cts.odb
-ROUTE_DB ?= $(BUILD)/pnr/5_route.odb
-FINAL_DB ?= $(BUILD)/pnr/7_final.odb
-FINAL_GDS ?= $(BUILD)/pnr/$(TOP).gds
-FINAL_DEF ?= $(FINAL_DB:.odb=.def)
-FINAL_NETLIST ?= $(FINAL_DB:.odb=.v)
-FINAL_SPEF ?= $(FINAL_DB:.odb=.spef)
-FINAL_LEF ?= $(FINAL_DB:.odb=.lef)
-FINAL_LIBS ?= $(foreach corner,ss tt ff,$(FINAL_DB:.odb=)_$(corner).lib)
-PLACE_DEF ?= $(PLACE_DB:.odb=.def)
-PLACE_NETLIST ?= $(PLACE_DB:.odb=.v)
+PLACE_DB := $(LAYOUT_DIR)/3_place.odb
+PLACE_DEF := $(LAYOUT_DIR)/3_place.def
+PLACE_NETLIST := $(LAYOUT_DIR)/3_place.v
+FINAL_DB := $(LAYOUT_DIR)/7_final.odb
+FINAL_DEF := $(LAYOUT_DIR)/7_final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/7_final.v
+FINAL_GDS := $(LAYOUT_DIR)/$(TOP).gds
+SCAN_REPORT := $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: synth floorplan place cts route finish gds views equivalence signoff early ci ci-flow check-floorplan check-placed bench clean
+# own simulations and measures of the final netlist and layout
+CHECK_DIR := $(BUILD)/checks
+include scripts/checks.mk
+
+.PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
+  check-placed check-placed-bad bench tools-present clean
 
 synth: $(SYNTH_NETLIST)
-floorplan: $(FLOORPLAN_DB)
-place: $(PLACE_DB)
-cts: $(CTS_DB)
-route: $(ROUTE_DB)
-finish: $(FINAL_DB) $(FINAL_DEF)
+finish: $(FINAL_OUTPUTS)
 gds: $(FINAL_GDS)
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff
-views: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF)
-	@mkdir -p $(HANDOFF)/sdc
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp $(FINAL_LEF) $(HANDOFF)/$(TOP).lef
-	for view in $(FINAL_LIBS); do cp $$view $(HANDOFF)/$(TOP)_$${view##*_}; done
-	cp $(FINAL_NETLIST) $(HANDOFF)/$(TOP).v
-	cp $(FINAL_SPEF) $(HANDOFF)/$(TOP).spef
-	cp $(SDC_FILES) $(HANDOFF)/sdc/
+VIEW_CORNERS := ss tt ff
+SPEF_CORNERS := ss ff
+VIEW_SDC := constraints/func.sdc
+FINAL_LEF := $(LAYOUT_DIR)/7_final.lef
+FINAL_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(LAYOUT_DIR)/7_final.$(corner).spef)
+
+view_run = $(PNR) -threads $(PNR_THREADS) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$(1).log 2>&1 \
+  || { tail -n 20 $(LAYOUT_DIR)/logs/views_$(1).log; exit 1; }
+
+$(FINAL_LEF).inputs: $(FINAL_DB) flow/views.tcl FORCE
+	$(call content_stamp,$(layout_version))
+
+$(FINAL_LEF): $(FINAL_LEF).inputs
+	@mkdir -p $(LAYOUT_DIR)/logs
+	VIEW_DB=$(FINAL_DB) VIEW_LEF=$@ $(call view_run,lef)
+
+# The kit has one set of extraction rules, so the typical view reads the slow
+# corner's parasitics, which hold the same extraction.
+view_spef = $(LAYOUT_DIR)/7_final.$(if $(filter tt,$(1)),ss,$(1)).spef
+
+$(LAYOUT_DIR)/7_final_%.lib.inputs: $(FINAL_DB) $(FINAL_SPEFS) flow/views.tcl $(SDC_FILES) FORCE
+	$(call content_stamp,$(layout_version) $(VIEW_SDC))
+
+$(LAYOUT_DIR)/7_final_%.lib: $(LAYOUT_DIR)/7_final_%.lib.inputs
+	@mkdir -p $(LAYOUT_DIR)/logs
+	VIEW_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(call view_spef,$*) VIEW_LIB=$@ $(call view_run,$*)
+
+$(LAYOUT_DIR)/pin_map.csv.inputs: $(FINAL_DEF) flow/pin_map.py FORCE
+	$(call content_stamp,pin map)
+
+$(LAYOUT_DIR)/pin_map.csv: $(LAYOUT_DIR)/pin_map.csv.inputs
+	python3 flow/pin_map.py $(FINAL_DEF) $@
+
+# each hand-off file and where it is built, as HANDOFF_NAME:SOURCE
+HANDOFF_FILES := $(TOP).gds:$(FINAL_GDS) $(TOP).v:$(FINAL_NETLIST) $(TOP).lef:$(FINAL_LEF) \
+  $(foreach corner,$(SPEF_CORNERS),$(TOP).$(corner).spef:$(LAYOUT_DIR)/7_final.$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib:$(LAYOUT_DIR)/7_final_$(corner).lib) \
+  $(TOP).upf:upf/$(TOP).upf pin_map.csv:$(LAYOUT_DIR)/pin_map.csv bump_map.csv:$(BUMP_MAP) \
+  $(foreach file,$(SDC_FILES),sdc/$(notdir $(file)):$(file))
+
+handoff_name = $(HANDOFF)/$(word 1,$(subst :, ,$(1)))
+handoff_source = $(word 2,$(subst :, ,$(1)))
+
+define handoff_copy
+$(call handoff_name,$(1)): $(call handoff_source,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach file,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(file))))
+
+# the power grid stage rewrites the bump map
+$(HANDOFF)/bump_map.csv: $(LAYOUT_DIR)/2_pdn.odb
+
+views: $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file)))
 	@ls -l $(HANDOFF) $(HANDOFF)/sdc
 
 # Equivalence of the last netlist of the flow through placement; another
@@ -79,38 +106,130 @@ views: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF)
 EQ_NETLIST ?= $(PLACE_NETLIST)
 equivalence: $(patsubst $(BUILD)/%.v,$(BUILD)/eq/%.pass,$(EQ_NETLIST))
 
-# continuous integration: the sources' checks, then the flow's early gate
-ci:
-	timeout 1800 signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) ci-flow check-floorplan
-
-# The flow's early gate, as run in CI: synthesis, placement, the placed
-# design's own check, equivalence of its netlist and sign-off's early run.
-ci-flow: $(PLACE_DB)
-	$(MAKE) check-placed equivalence early
-
 # The placed design is held to the constraints of the modes whose clocks all
 # run. In lanes_off case analysis stops the lane clocks and the clock gates
 # whose enables come through the clamps, so their registers are unclocked by
 # design; sign-off's early run judges that mode.
 CHECK_MODES := func scan_shift
 check-placed: $(foreach mode,$(CHECK_MODES),$(BUILD)/check/$(notdir $(PLACE_DB:.odb=)).$(mode).placed)
+	@grep -h "^check_placed: PASS" $(foreach mode,$(CHECK_MODES),$(BUILD)/check/$(notdir $(PLACE_DB:.odb=)).$(mode).log) | cut -c 1-160
+
+# the same check on constraints with a misspelt port, which it must refuse
+check-placed-bad: $(PLACE_DB) scripts/check_placed.tcl tests/bad/misspelled_port.sdc
+	@mkdir -p $(BUILD)/check
+	@log=$(BUILD)/check/misspelled_port.log; \
+	if PLACED_DB=$(PLACE_DB) SDC_FILE=tests/bad/misspelled_port.sdc LIB_FILES='$(SLOW_LIBS)' \
+	  $(PNR) -threads $(PNR_THREADS) -exit scripts/check_placed.tcl > $$log 2>&1; then \
+	  echo "check_placed passed tests/bad/misspelled_port.sdc"; exit 1; \
+	elif grep -q "rail_akc.* matches nothing" $$log; then \
+	  echo "check_placed refused tests/bad/misspelled_port.sdc, as it must:"; grep -m 1 "matches nothing" $$log; \
+	else \
+	  echo "check_placed could not run, see $$log"; exit 1; \
+	fi
 
 early: $(PLACE_DEF)
 	timeout 1800 signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design, and on the final one
 check-floorplan: check_floorplan
+check-final-floorplan: $(FINAL_OUTPUTS)
+	$(MAKE) --no-print-directory check_floorplan CHECK_FLOORPLAN_DB=$(FINAL_DB)
 
 bench: $(BUILD)/sim/bench.pass
 
-# every level to GDS, then sign-off and the own scripts that it does not cover
-SIGNOFF_SCRIPTS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	status=0; \
-	timeout 10800 signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS) || status=1;) \
-	exit $$status
+# $(call run_step,DIR,NAME,NEEDS,COMMAND,LAST LINE) runs one step and records
+# passed or failed in DIR/NAME.result. A step is failed when a step that it
+# needs did not pass, when it times out, or when LAST LINE is given and the
+# last line of its log does not start with it.
+STEP_TIMEOUT := 10800
+define run_step
+	@mkdir -p $(1); log=$(1)/$(2).log; start=$$(date +%s); missing=""; \
+	for need in $(3); do grep -qx passed $(1)/$$need.result 2>/dev/null || missing="$$missing $$need"; done; \
+	if [ -n "$$missing" ]; then echo "not run, since$$missing did not pass" > $$log; verdict=failed; \
+	elif timeout $(STEP_TIMEOUT) $(4) > $$log 2>&1 && { [ -z '$(5)' ] || tail -n 1 $$log | grep -q '^$(5)'; }; then verdict=passed; \
+	else verdict=failed; fi; \
+	echo $$verdict > $(1)/$(2).result; \
+	printf '%-20s %-7s %5d s  %s\n' $(2) $$verdict $$(( $$(date +%s) - start )) "$$(tail -n 1 $$log | cut -c 1-100)"
+endef
+
+# $(call step_summary,DIR,NAMES) counts the verdicts; a step with none failed
+define step_summary
+	@passed=0; failed=0; \
+	for name in $(2); do \
+	  if grep -qx passed $(1)/$$name.result 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# Every level to GDS, then sign-off and the own scripts that it does not
+# cover. Only SIGNOFF PASS passes: OPEN still leaves pending items.
+SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
+SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan
+SIGNOFF_JOBS ?= 3
+
+SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG)
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS_DIR)
+	$(call run_step,$(SIGNOFF_STEPS_DIR),build,,$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_OUTPUTS) $(FINAL_GDS))
+	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+	$(call step_summary,$(SIGNOFF_STEPS_DIR),build signoff $(SIGNOFF_CHECKS))
+
+signoff-check-%:
+	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
+
+# Continuous integration: the sources' checks beside the flow through
+# placement and the checks of the placed design. Mutants are in from the
+# first landing whose bench passes; coverage joins them at RTL freeze.
+CI_DIR := $(BUILD)/steps/ci
+CI_JOBS ?= 4
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_STEPS := sources model synthesis placement early equivalence placed-check placed-check-bad floorplan-check \
+  floorplan-check-bad
+
+$(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
+
+ci:
+	@rm -rf $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
+	$(call step_summary,$(CI_DIR),$(CI_STEPS))
+
+ci-sources:
+	$(call run_step,$(CI_DIR),sources,,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY))
+
+ci-model:
+	$(call run_step,$(CI_DIR),model,,python3 -m unittest model.test_model)
+
+ci-synthesis:
+	$(call run_step,$(CI_DIR),synthesis,,$(MAKE) --no-print-directory synth)
+
+ci-placement: ci-synthesis
+	$(call run_step,$(CI_DIR),placement,synthesis,$(MAKE) --no-print-directory $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST))
+
+ci-placed-check: ci-placement
+	$(call run_step,$(CI_DIR),placed-check,placement,$(MAKE) --no-print-directory check-placed)
+
+ci-placed-check-bad: ci-placement
+	$(call run_step,$(CI_DIR),placed-check-bad,placement,$(MAKE) --no-print-directory check-placed-bad)
+
+ci-equivalence: ci-placement
+	$(call run_step,$(CI_DIR),equivalence,placement,$(MAKE) --no-print-directory equivalence)
+
+ci-early: ci-placement
+	$(call run_step,$(CI_DIR),early,placement,$(MAKE) --no-print-directory early)
+
+ci-floorplan-check: ci-placement
+	$(call run_step,$(CI_DIR),floorplan-check,placement,$(MAKE) --no-print-directory check_floorplan)
+
+ci-floorplan-check-bad: ci-placement
+	$(call run_step,$(CI_DIR),floorplan-check-bad,placement,$(MAKE) --no-print-directory check_floorplan_bad)
+
+tools-present:
+	@missing=""; \
+	for command in $(TOOL_COMMANDS) signoff python3 perl; do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "no ASAP7 platform under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -3,7 +3,7 @@
 
 CHECK_DIR ?= build/checks
 SYNTH_NETLIST ?= build/syn/grep_engine.synth.v
-FINAL_NETLIST ?= build/pnr/grep_engine.final.v
+FINAL_NETLIST ?= build/pnr/7_final.v
 FINAL_DEF ?= build/pnr/7_final.def
 SCAN_REPORT ?= build/pnr/scan_chains.txt
 BIST_SIGNATURES ?= tests/cases/bist/signature.hex
