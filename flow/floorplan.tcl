@@ -269,6 +269,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source $flow_dir/scan.tcl
 replace_scan_flops
+join_clock_gate_test_enables
 
 connect_supplies
 write_db $layout_dir/1_floorplan.odb

@@ -79,6 +79,39 @@ proc replace_scan_flops {} {
   }
 }
 
+# Synthesis ties the test enable of the clock gates it infers low; in scan
+# shift every gate must pass the clock, so each tied enable joins scan_en.
+proc join_clock_gate_test_enables {} {
+  set scan_enable [port_net scan_en]
+  set joined 0
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable} {
+      continue
+    }
+    set tied [expr {$net eq "NULL"}]
+    if {!$tied} {
+      foreach other [$net getITerms] {
+        if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $scan_enable
+    remove_dead_tie $net
+    incr joined
+  }
+  puts "scan: $joined clock gate test enables joined to scan_en"
+}
+
 proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
