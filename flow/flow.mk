@@ -9,7 +9,7 @@ LAYOUT_SDC ?= constraints/func.sdc
 BUMP_MAP ?= flow/bump_map.csv
 POWER_SOURCES ?= flow/power_sources.toml
 PICTURE_STAGE ?= 7_final
-DIE_HEIGHT ?=
+DIE_HEIGHT ?= 185.76
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC BUMP_MAP POWER_SOURCES DIE_HEIGHT
 
 # Stages are redone when the content of their inputs changes, not their dates.
@@ -130,6 +130,14 @@ $(LAYOUT_DIR)/grep_engine.png: $(LAYOUT_DIR)/grep_engine.png.inputs
 	PICTURE_DEF=$(abspath $(LAYOUT_DIR)/$(PICTURE_STAGE).def) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
+# the README's picture: drawn at 0.25 um per pixel, where OpenROAD still draws
+# every cell, then scaled to 640 pixels wide with 32 colours
+doc/grep_engine.png: $(LAYOUT_DIR)/grep_engine.png.inputs
+	PICTURE_DEF=$(abspath $(LAYOUT_DIR)/$(PICTURE_STAGE).def) PICTURE_PNG=$(abspath $(LAYOUT_DIR)/grep_engine_readme.png) \
+	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture_readme.log; exit 1; }
+	convert $(LAYOUT_DIR)/grep_engine_readme.png -resize 640x -colors 32 $@
+
 # Floorplan and scan targets, on the placed design unless CHECK_FLOORPLAN_DB
 # names another stage, and the same check on a copy with one fault for each of
 # five checks, which it must report.
@@ -157,5 +165,6 @@ route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
 layout: $(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/grep_engine.gds
 picture: $(LAYOUT_DIR)/grep_engine.png
+readme-picture: doc/grep_engine.png
 
-.PHONY: floorplan pdn place cts route eco layout picture check_floorplan check_floorplan_bad
+.PHONY: floorplan pdn place cts route eco layout picture readme-picture check_floorplan check_floorplan_bad

@@ -16,4 +16,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 foreach item {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
   lappend options -display_option [list $item false]
 }
-save_image -resolution 0.2 {*}$options $::env(PICTURE_PNG)
+# um per pixel, 0.2 unless PICTURE_RESOLUTION says otherwise
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
