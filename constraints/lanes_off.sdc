@@ -13,8 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Lanes powered down: every lane clamp holds its outputs at the inactive level,
-# so the isolate input of each clamp inverter is held at 1.
-set_case_analysis 1 [get_pins {g_lane*u_clamp.u_iso_inv/A}]
+# so the inverted isolate input of each clamp gate is held at 0. The gates are
+# named here rather than the clamp's inverter, which repair may fold away.
+set_case_analysis 0 [get_pins {g_lane*u_clamp.g_bit*u_and/B}]
 
 # Lanes powered down: the lane clock gates stay closed.
 set_case_analysis 0 [get_pins {g_lane*u_lane_cg.u_icg/ENA}]

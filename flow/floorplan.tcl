@@ -9,19 +9,6 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-# The clamps and the test-mode gates are library cells that the RTL places on
-# purpose: repair may not resize, merge or remove them, or the isolation
-# structure and the lanes_off case analysis on the clamp inverters go.
-set kept_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *u_clamp.* $name] || [string match u_seq.u_*_force.* $name]} {
-    $inst setDoNotTouch 1
-    incr kept_cells
-  }
-}
-puts "floorplan: $kept_cells instantiated kit cells kept as they are"
-
 set lane_cells [find_lane_cells]
 foreach inst $lane_cells {
   set in_lane($inst) 1
