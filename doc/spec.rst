@@ -432,3 +432,72 @@ The kit's SRAM models OR each write into the old word and drive read data unknow
 whenever chip enable is low. The project uses its own models (sim/) with a plain write,
 read-first behaviour and read data held while chip enable is low, in every simulation.
 The design uses read data only in the cycle after a read.
+
+Verification
+============
+
+The top-level testbench (tb/grep_engine_tb.sv) checks every hit record against the
+reference model (model/) on the cases in tests/cases/, in ten runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - workload
+     - four columns of log text, every block surviving, 64-cycle fetch latency; gives
+       ``lane_bytes_per_cycle`` and the peak window
+   * - basic
+     - pruning, overlapping literals across group boundaries, short last block, random
+       stalls, register rules
+   * - malformed
+     - every error code, an empty block, blocks of exactly 128 and 256 bytes
+   * - offsets
+     - match offsets 1 to 48 and longer at every word alignment
+   * - resets
+     - each reset alone and both together in mid-traffic at the minimum length, swept
+       over a register access, an access in the first cycle after each, and the stale
+       flush case
+   * - random_start
+     - a search from a random start state
+   * - power
+     - a start in each phase of the rail handshake
+   * - bist, bist_fault
+     - the fault-free signature, and a changed one with the SRAM model's fault hook
+   * - abort
+     - abort at several points of a search, then a full search
+
+The project's own netlist checks (scripts/) run on the final netlist: a scan shift
+through every chain, a four-state reset check of the control outputs, the isolation
+simulation through an off-on cycle with the PD_LANE cells forced unknown, and BIST of
+every macro.
+
+Mutants that no legal stimulus shows
+------------------------------------
+
+Four drawn mutants survive the bench. Each was applied by hand to a copy of the RTL and
+run through all ten runs with three seeds, with the ports compared cycle by cycle
+against the unmutated design, and none changed a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test shows it
+   * - lane_copy_engine, ``word_reach > 16`` with bit 0 inverted
+     - The comparison is used only when seven completed words wait for the SRAM, a state
+       that cannot be reached: while four or more wait, the write takes the port every
+       cycle and at most one word completes per cycle. A k-induction proof of at most
+       four waiting words passes on the module alone, and the same proof of at most
+       three fails.
+   * - lane_input_buffer, bit 2 of the response byte count stuck at 0
+     - Only the last beat of a response may be partial, so the count before the last
+       beat is always a multiple of 32.
+   * - lane_power_seq, clamp release one cycle early
+     - In that cycle every lane output is still at its reset value, which equals its
+       clamped value.
+   * - clock_gate, test enable inverted on a lane's gate
+     - With ``scan_en`` low the gate stays open and only clock power changes. With
+       ``scan_en`` high it would stop that lane's chain, but the chains exist only in
+       the final netlist, where the scan shift simulation covers them and the RTL
+       mutant does not reach.
