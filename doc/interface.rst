@@ -12,7 +12,7 @@ leave on a 64-bit stream. The decode lanes sit on a switched supply that the
 engine requests from the power manager through a rail handshake.
 
 This document specifies everything that can be seen at the ports and registers.
-``LANES`` is the number of decode lanes (3 to 5, 4 by default) and is fixed at
+``LANES`` is the number of decode lanes (3 to 5, 3 in this design) and is fixed at
 elaboration.
 
 Ports

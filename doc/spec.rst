@@ -161,7 +161,7 @@ Hit buffers and hit density
 
 The stated hit density is one hit per 256 decoded bytes, 16 hits in a 4 KiB block. A
 lane that is not the oldest must hold (LANES-1)/LANES of its block's hits while the oldest
-block drains, 12 entries at four lanes and 13 at five, plus the block-end entry. Each
+block drains, 11 entries at three lanes (12 at four and 13 at five), plus the block-end entry. Each
 lane's buffer holds 16 entries. The order FIFO holds 16 blocks, against at most two per
 lane.
 
@@ -229,6 +229,11 @@ must be 52%. The outline is sized from a final-area estimate: synthesized area p
        stages and their wires
    * - east strip
      - hit output registers, APB, power sequencer, with their pins
+
+The outline was fixed by the first placements and frozen with the RTL: a die of
+278.64 x 185.76 um (51,760 um2) with the core inset by 2.16 um (49,773 um2). On the final
+layout of sign-off 2 (runs/signoff-2.rst) this gives 52.59% utilization: 16,110 um2 of
+standard cells and 9,831 um2 of macros.
 
 Signals route on M1 to M7. M8 and M9 carry only power. Bumps stand on a 50 um grid over
 the block, VSS alternating with power, and the power bumps over PD_LANE carry VDD_LANE.
@@ -432,6 +437,13 @@ The kit's SRAM models OR each write into the old word and drive read data unknow
 whenever chip enable is low. The project uses its own models (sim/) with a plain write,
 read-first behaviour and read data held while chip enable is low, in every simulation.
 The design uses read data only in the cycle after a read.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit b751baf, the last change that a bench run or a
+sign-off report called for (an abort after the end record is committed is ignored).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Verification
 ============
