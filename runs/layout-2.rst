@@ -1,6 +1,6 @@
-==================================
+===================================
 Layout 2: ports buffered, scan live
-==================================
+===================================
 
 Commit 7020dc5, three lanes, ``make synth`` then ``make layout`` with eight threads,
 followed by the whole sign-off (runs/signoff-2.rst) and the project's own checks.
