@@ -48,9 +48,10 @@ Pins
    * - north
      - ``pt_out[271:0]``, bit i at the same x as ``pt_in[i]``
 
-Horizontal pins are on M4 and M6 and vertical pins on M5 and M7. ``make views``
-writes the pin map (build/handoff/grep_engine.pins.csv) with each pin's edge, layer
-and position, from the final layout.
+Horizontal pins are on M4 and M6 and vertical pins on M5 and M7. doc/pin_map.csv
+gives each pin's edge, layer and position on the final layout of sign-off 3. It is
+written by flow/pin_map.py from the final DEF, and ``make views`` writes it again into
+build/handoff/.
 
 Power
 =====
@@ -142,7 +143,7 @@ build/handoff/.
    * - SDC
      - constraints/ for every mode
    * - UPF, pin map, bump map
-     - upf/grep_engine.upf, build/handoff/grep_engine.pins.csv, flow/bump_map.csv
+     - upf/grep_engine.upf, build/handoff/pin_map.csv, flow/bump_map.csv
 
 Test
 ====

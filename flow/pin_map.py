@@ -77,6 +77,7 @@ if unplaced:
     sys.exit("pin_map: %d pins are not placed, the first %s" % (len(unplaced), ", ".join(unplaced[:5])))
 
 with open(csv_path, "w", newline="") as csv_file:
+    csv_file.write("# pin map written by flow/pin_map.py from the final layout's DEF\n")
     writer = csv.writer(csv_file)
     writer.writerow(["port", "direction", "side", "layer", "x_um", "y_um"])
     writer.writerows(rows)

@@ -69,3 +69,23 @@ sign-off run exists for that layout, else from the flow's own reports (marked fl
      - 0
      - 52.59%, 51,760 um2 die
      - runs/signoff-2.rst
+   * - layout 3
+     - 1a28a54
+     - GDS
+     - +15.8 (flow)
+     - 0 (flow)
+     - +7.0 (flow)
+     - 0
+     - 0 (router)
+     - 52.59%
+     - runs/signoff-3.rst
+   * - sign-off 3
+     - 1a28a54
+     - sign-off, whole: SIGNOFF PASS
+     - +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 52.59%, 51,760 um2 die
+     - runs/signoff-3.rst
