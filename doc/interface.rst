@@ -695,7 +695,10 @@ The flush number is a 14-bit counter plus one, and the counter then takes that
 value. The counter is cleared only when both resets are asserted together, so the
 first flush after power-on carries number 1. A core reset alone and an abort keep
 it, so each flush carries the previous number plus one, modulo 16384. Other fetch
-requests may follow the flush before its response arrives.
+requests may follow the flush before its response arrives. Because both resets together
+clear the counter, the memory system must hold no response outstanding when both
+resets are asserted together, as at power-on; otherwise the echo of a flush sent before
+that reset could carry the same number as the new one.
 
 Unexpected responses
 ~~~~~~~~~~~~~~~~~~~~
