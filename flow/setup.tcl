@@ -45,7 +45,8 @@ read_sdc $::env(LAYOUT_SDC)
 # test_mode is held by case analysis in every sign-off mode, so its port
 # paths are not worth repairing; it stays at its functional value here.
 # scan_en changes only in shift, at a tenth of the core clock, so its paths
-# to the 30,000 scan enables get ten core cycles.
+# to the 30,000 scan enables get ten core cycles. The scan_shift mode times
+# them at 100 MHz under the port budget.
 set_case_analysis 0 [get_ports test_mode]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
