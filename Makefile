@@ -179,12 +179,11 @@ signoff:
 signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
 
-# Continuous integration: the sources' checks beside the flow through
-# placement and the checks of the placed design. Mutants are in from the
-# first landing whose bench passes; coverage joins them at RTL freeze.
+# Continuous integration: the sources' checks, coverage and mutants among
+# them, beside the flow through placement and the checks of the placed design.
 CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_STEPS := sources model synthesis placement early equivalence placed-check placed-check-bad floorplan-check \
   floorplan-check-bad
 
