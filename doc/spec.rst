@@ -403,6 +403,15 @@ on both clock ports, with ``scan_en`` and ``test_mode`` high.
    * - LANES+2
      - pclk-domain flops on VDD
 
+Shift time follows the longest chain, and the lane chains set it (6,204 flops each in the
+three-lane build, against 2,317 and 2,318 in the two clk-domain chains). The lane flops
+are kept one chain per lane because a chain that leaves PD_LANE must end through an
+isolation clamp, and the design has exactly one clamped scan output per lane
+(``scan_out[0]`` to ``scan_out[LANES-1]``). The lane flops can therefore be split over
+LANES chains at most, and no other split of them shortens the longest chain. Spreading
+them over four chains of about 4,650 flops would need a fourth clamp on
+``scan_out[LANES]`` in the RTL, which would cut shift time by a quarter.
+
 .. list-table::
    :header-rows: 1
 
