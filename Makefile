@@ -36,6 +36,9 @@ SCAN_REPORT := $(LAYOUT_DIR)/scan_chains.txt
 CHECK_DIR := $(BUILD)/checks
 include scripts/checks.mk
 
+# worst paths of a sign-off run, for the run records
+include scripts/paths.mk
+
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
