@@ -89,3 +89,13 @@ sign-off run exists for that layout, else from the flow's own reports (marked fl
      - 0
      - 52.59%, 51,760 um2 die
      - runs/signoff-3.rst
+   * - sign-off 4
+     - fdf5218
+     - sign-off, whole: SIGNOFF PASS
+     - +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 52.59%, 51,760 um2 die
+     - runs/signoff-4.rst
