@@ -29,12 +29,17 @@ check-xprop:
 	$(check_sim) xprop-rtl$(RUN_TAG) xprop_tb rtl
 	$(check_sim) xprop-netlist$(RUN_TAG) xprop_tb $(CHECK_NETLIST)
 
-# PD_LANE is read from the final layout's group when ISOLATION_DEF names one
+# PD_LANE is read from the final layout's group when ISOLATION_DEF names one.
+# The domain's cells run as switched variants in a generated copy of the
+# netlist, beside a second copy that keeps its rail as the reference.
+isolation_domain = $(CHECK_DIR)/isolation$(RUN_TAG)-domain
+
 check-isolation:
-	@mkdir -p $(CHECK_DIR)/isolation$(RUN_TAG)-domain
-	$(PYTHON) scripts/lane_domain.py $(CHECK_NETLIST) $(CHECK_DIR)/isolation$(RUN_TAG)-domain/lane_power.svh \
+	@mkdir -p $(isolation_domain)
+	$(PYTHON) scripts/lane_domain.py $(CHECK_NETLIST) $(isolation_domain)/lane_power.svh \
 	  --models $(CELL_MODELS) $(if $(ISOLATION_DEF),--def $(ISOLATION_DEF)) $(if $(ISOLATION_EXTRA),--extra $(ISOLATION_EXTRA))
-	INCLUDE_DIRS=$(CHECK_DIR)/isolation$(RUN_TAG)-domain $(check_sim) isolation$(RUN_TAG) isolation_tb $(CHECK_NETLIST) +case=$(ISOLATION_CASE)
+	INCLUDE_DIRS=$(isolation_domain) EXTRA_FILES=$(isolation_domain)/rail_on.v \
+	  $(check_sim) isolation$(RUN_TAG) isolation_tb $(isolation_domain)/lane_power.v +case=$(ISOLATION_CASE)
 
 check-isolation-rtl:
 	@mkdir -p $(CHECK_DIR)/isolation-rtl-domain

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Write the isolation bench's include for one design: forces that take
-PD_LANE to X while its rail is off, their release, and a check of every
-always-on flop."""
+"""Prepare the isolation bench for one design. For a netlist, PD_LANE cells
+are swapped for switched variants whose outputs are X while the bench's lane
+rail is off and whose flops and SRAMs lose their contents; a copy of the
+netlist under another name keeps its rail as the reference."""
 import argparse
 import glob
 import os
 import re
 import sys
 
-LANE_NAME = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.")
+LANE_NAME = re.compile(r"^g_lane\[(\d+)\]\.u_lane[./]")
 CLAMP_NAME = re.compile(r"[./]u_clamp[./]")
 CLAMPED = ["lane_hit_valid", "lane_block_done", "lane_slot_free", "lane_busy"]
-MACRO_OUTPUTS = {"fakeram_256x64": ["rd_out"], "fakeram_256x128": ["rd_out"]}
+TOP = "grep_engine"
+REFERENCE_TOP = "grep_engine_rail_on"
+RAIL = "lane_rail::powered"
 
 
 def fail(message):
@@ -24,41 +27,83 @@ def reference(name, top="dut"):
     return f"{top}.\\{name} "
 
 
-def cell_outputs(model_dir):
-    outputs = dict(MACRO_OUTPUTS)
-    files = glob.glob(os.path.join(model_dir, "asap7sc7p5t_*.v"))
-    if not files:
-        fail(f"no cell models in {model_dir}")
-    for path in files:
+class Model:
+    def __init__(self):
+        self.order = []
+        self.width = {}
+        self.direction = {}
+        self.notifier = False
+        self.registers = False
+        self.memory = None
+
+    def outputs(self):
+        return [pin for pin in self.order if self.direction[pin] == "output"]
+
+
+def read_models(paths):
+    models = {}
+    for path in paths:
         module = None
         with open(path) as text:
             for line in text:
                 found = re.match(r"\s*module\s+(\w+)", line)
                 if found:
-                    module = found.group(1)
-                    outputs.setdefault(module, [])
+                    module = models.setdefault(found.group(1), Model())
                     continue
-                found = re.match(r"\s*output\s+(?:reg\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", line)
-                if found and module:
-                    for pin in found.group(1).split(","):
-                        outputs[module].append(pin.strip())
+                if module is None:
+                    continue
+                if re.match(r"\s*endmodule\b", line):
+                    module = None
+                    continue
+                found = re.match(r"\s*(input|output)\s+(?:reg\s+)?(?:\[(\d+):0\]\s*)?([\w\s,]+);", line)
+                if found:
+                    for pin in found.group(3).split(","):
+                        pin = pin.strip()
+                        module.order.append(pin)
+                        module.direction[pin] = found.group(1)
+                        module.width[pin] = int(found.group(2)) + 1 if found.group(2) else 1
+                    continue
+                if re.match(r"\s*reg\s+notifier\s*;", line):
+                    module.notifier = True
+                    continue
+                found = re.match(r"\s*reg\s+\[(\d+):0\]\s+mem\s*\[0:(\d+)\]\s*;", line)
+                if found:
+                    module.memory = int(found.group(2)) + 1
+                    continue
+                if re.search(r"\breg\b|\bprimitive\b", line):
+                    module.registers = True
+    return models
+
+
+def cell_models(model_dir, macro_paths):
+    files = glob.glob(os.path.join(model_dir, "asap7sc7p5t_*.v"))
+    if not files:
+        fail(f"no cell models in {model_dir}")
+    if not macro_paths:
+        fail("no SRAM models")
+    models = read_models(files + macro_paths)
     # twins of other threshold flavours have the same pins
-    for module in list(outputs):
-        if module.endswith("_ASAP7_75t_R"):
+    for name in list(models):
+        if name.endswith("_ASAP7_75t_R"):
             for flavour in ("L", "SL"):
-                outputs[module[:-1] + flavour] = outputs[module]
-    return outputs
+                models[name[:-1] + flavour] = models[name]
+    return models
 
 
-def read_netlist(path):
-    instances = []
-    text = open(path).read()
-    body = re.search(r"\bmodule\s+grep_engine\b(.*?)\bendmodule\b", text, re.S)
+def netlist_body(text, path):
+    body = re.search(rf"\bmodule\s+{TOP}\b(.*?)\bendmodule\b", text, re.S)
     if not body:
-        fail(f"no module grep_engine in {path}")
-    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.S | re.M)
-    for found in pattern.finditer(body.group(1)):
-        master, name, pins = found.groups()
+        fail(f"no module {TOP} in {path}")
+    return body
+
+
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+|[A-Za-z_]\w*)(\s*\((.*?)\)\s*;)", re.S | re.M)
+
+
+def read_netlist(text, path):
+    instances = []
+    for found in INSTANCE.finditer(netlist_body(text, path).group(1)):
+        master, name, pins = found.group(2), found.group(4), found.group(6)
         if master in ("input", "output", "wire", "assign", "inout", "reg"):
             continue
         name = name.lstrip("\\")
@@ -91,11 +136,15 @@ def is_flop(master):
     return re.match(r"(DFF|SDF)", master) is not None
 
 
-def netlist_include(args, out):
-    outputs = cell_outputs(args.models)
-    instances = read_netlist(args.netlist)
-    patterns = [re.compile(line.strip()) for line in open(args.extra)] if args.extra else []
+def bits(connection):
+    # nets of one pin, a bit for each name in a concatenation
+    if not connection:
+        return []
+    return [net.strip() for net in connection.strip("{}").split(",") if net.strip()]
 
+
+def lane_members(args, text, models, instances):
+    patterns = [re.compile(line.strip()) for line in open(args.extra) if line.strip()] if args.extra else []
     members = set()
     for master, name, _ in instances:
         if LANE_NAME.match(name) or any(p.search(name) for p in patterns):
@@ -108,24 +157,24 @@ def netlist_include(args, out):
                 members.add(name)
 
     # unnamed gates follow their drivers into the domain, up to the clamps
-    driver = {}
-    for master, name, pins in instances:
-        for pin in outputs.get(master, []):
-            if pin in pins and pins[pin]:
-                driver[pins[pin]] = name
-    unknown = sorted({m for m, _, _ in instances if m not in outputs})
+    unknown = sorted({m for m, _, _ in instances if m not in models})
     if unknown:
         fail("no pin directions for " + ", ".join(unknown[:5]))
+    driver = {}
     loads = {}
     for master, name, pins in instances:
         for pin, net in pins.items():
-            if pin not in outputs[master]:
-                loads.setdefault(net, []).append(name)
-    ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)", open(args.netlist).read(), re.M))
+            if models[master].direction.get(pin) == "output":
+                for bit in bits(net):
+                    driver[bit] = name
+            else:
+                for bit in bits(net):
+                    loads.setdefault(bit, []).append(name)
+    ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)", text, re.M))
 
     # and gates that feed only the domain join it too
     def feeds_only_lane(master, pins):
-        nets = [pins[pin] for pin in outputs[master] if pins.get(pin)]
+        nets = [bit for pin in models[master].outputs() for bit in bits(pins.get(pin))]
         if not nets or any(net.split("[")[0] in ports for net in nets):
             return False
         sinks = [load for net in nets for load in loads.get(net, [])]
@@ -137,40 +186,120 @@ def netlist_include(args, out):
         for master, name, pins in instances:
             if name in members or is_flop(master) or CLAMP_NAME.search(name):
                 continue
-            ins = [net for pin, net in pins.items() if pin not in outputs[master]]
+            ins = [bit for pin, net in pins.items() if pin not in models[master].outputs() for bit in bits(net)]
             if any(driver.get(net) in members for net in ins) or feeds_only_lane(master, pins):
                 members.add(name)
                 changed = True
+    return members
 
-    lane_cells = [(m, n) for m, n, _ in instances if n in members]
-    macros = [n for m, n in lane_cells if m == "fakeram_256x128"]
+
+def switched_model(model, master):
+    # The kit model stays inside, so X handling while the rail is on matches
+    # the reference copy. Inputs of a cell with state go X while off, so that
+    # no clock edge restores what the notifier toggle or the cleared array lost.
+    stateful = model.notifier or model.memory is not None
+    lines = [f"module {master}_switched ({', '.join(model.order)});"]
+    for pin in model.order:
+        width = f" [{model.width[pin] - 1}:0]" if model.width[pin] > 1 else ""
+        lines.append(f"  {model.direction[pin]}{width} {pin};")
+    for pin in model.outputs():
+        width = f" [{model.width[pin] - 1}:0]" if model.width[pin] > 1 else ""
+        lines.append(f"  wire{width} {pin}_powered;")
+    inner = "u_macro" if model.memory is not None else "u_kit"
+    connections = []
+    for pin in model.order:
+        if model.direction[pin] == "output":
+            connections.append(f".{pin}({pin}_powered)")
+        elif stateful:
+            connections.append(f".{pin}({RAIL} ? {pin} : 'x)")
+        else:
+            connections.append(f".{pin}({pin})")
+    lines.append(f"  {master} {inner} ({', '.join(connections)});")
+    for pin in model.outputs():
+        lines.append(f"  assign {pin} = {RAIL} ? {pin}_powered : 'x;")
+    if model.notifier:
+        lines.append(f"  always @(negedge {RAIL}) {inner}.notifier = {inner}.notifier !== 1'b1;")
+    if model.memory is not None:
+        lines.append(f"  always @(negedge {RAIL}) begin")
+        lines.append(f"    for (int a = 0; a < {model.memory}; a++) {inner}.mem[a] = 'x;")
+        for pin in model.outputs():
+            lines.append(f"    {inner}.{pin} = 'x;")
+        lines.append("  end")
+    lines.append("endmodule\n")
+    return "\n".join(lines)
+
+
+def netlist_include(args, out):
+    folder = os.path.dirname(os.path.abspath(args.output))
+    models = cell_models(args.models, args.macros)
+    text = open(args.netlist).read()
+    instances = read_netlist(text, args.netlist)
+    members = lane_members(args, text, models, instances)
+
+    lane_cells = [(m, n, p) for m, n, p in instances if n in members]
+    macros = [n for m, n, _ in lane_cells if models[m].memory is not None]
     always_on = [(m, n) for m, n, _ in instances if n not in members and is_flop(m)]
-    if not macros:
+    if not any(m == "fakeram_256x128" for m, _, _ in lane_cells):
         fail("no history SRAM found in PD_LANE")
     if not always_on:
         fail("no always-on flop found")
+    masters = sorted({m for m, _, _ in lane_cells})
+    for master in masters:
+        model = models[master]
+        if model.registers and not model.notifier and model.memory is None:
+            fail(f"no way to take the state of {master} when the rail is off")
 
-    out.write(f"// {len(lane_cells)} cells in PD_LANE, {len(always_on)} always-on flops\n")
-    out.write("task automatic lane_power_lost();\n")
-    for master, name in lane_cells:
-        for pin in outputs[master]:
-            out.write(f"  force {reference(name)}.{pin} = 'x;\n")
-        if is_flop(master) or master.startswith("ICG"):
-            out.write(f"  {reference(name)}.notifier = 1'b0;\n")
-    for name in macros:
-        out.write(f"  for (int a = 0; a < 256; a++) {reference(name)}.mem[a] = 'x;\n")
-    out.write("endtask\n\n")
+    # switched outputs against the nets that the domain drives
+    switched = sum(models[m].width[pin] for m, _, _ in lane_cells for pin in models[m].outputs())
+    driven = set()
+    for master, _, pins in lane_cells:
+        for pin in models[master].outputs():
+            nets = bits(pins.get(pin))
+            if len(nets) == 1 and models[master].width[pin] > 1:
+                nets = [f"{nets[0]}[{bit}]" for bit in range(models[master].width[pin])]
+            driven.update(nets)
 
-    out.write("task automatic lane_power_restored();\n")
-    for master, name in lane_cells:
-        for pin in outputs[master]:
-            out.write(f"  release {reference(name)}.{pin};\n")
-    out.write("endtask\n\n")
+    # design under test: the domain's cells take their switched variants
+    swaps = []
+
+    def swap(found):
+        if found.group(4).lstrip("\\") in members:
+            swaps.append(found.group(4))
+            return found.group(1) + found.group(2) + "_switched" + found.group(3) + found.group(4) + found.group(5)
+        return found.group(0)
+
+    body = netlist_body(text, args.netlist)
+    swapped = INSTANCE.sub(swap, body.group(1))
+    if len(swaps) != len(lane_cells):
+        fail(f"{len(swaps)} of {len(lane_cells)} PD_LANE cells switched")
+    with open(os.path.join(folder, "lane_power.v.tmp"), "w") as netlist:
+        netlist.write(f"// generated by scripts/lane_domain.py from {args.netlist}\n")
+        netlist.write("package lane_rail;\n  logic powered = 1'b1;\nendpackage\n\n")
+        for master in masters:
+            netlist.write(switched_model(models[master], master) + "\n")
+        netlist.write(text[:body.start(1)] + swapped + text[body.end(1):])
+    os.replace(os.path.join(folder, "lane_power.v.tmp"), os.path.join(folder, "lane_power.v"))
+
+    # reference: the same netlist under another name, its rail kept on
+    with open(os.path.join(folder, "rail_on.v.tmp"), "w") as netlist:
+        netlist.write(f"// generated by scripts/lane_domain.py from {args.netlist}\n")
+        netlist.write(text[:body.start()] + re.sub(rf"^module\s+{TOP}\b", f"module {REFERENCE_TOP}", body.group(0))
+                      + text[body.end():])
+    os.replace(os.path.join(folder, "rail_on.v.tmp"), os.path.join(folder, "rail_on.v"))
+
+    summary = (f"{len(lane_cells)} cells in PD_LANE drive {len(driven)} nets, {switched} outputs switched, "
+               f"{len(macros)} SRAMs cleared, {len(always_on)} always-on flops")
+    print(f"lane_domain: {summary}")
+    out.write(f"// generated by scripts/lane_domain.py: {summary}\n")
+    out.write(f"`define LANE_REFERENCE {REFERENCE_TOP}\n\n")
+    out.write(f'localparam string LANE_DOMAIN = "{len(driven)} lane nets";\n\n')
+    out.write(f"task automatic lane_power_lost();\n  {RAIL} = 1'b0;\nendtask\n\n")
+    out.write(f"task automatic lane_power_restored();\n  {RAIL} = 1'b1;\nendtask\n\n")
 
     out.write(f"localparam int ALWAYS_ON_POINTS = {len(always_on)};\n\n")
     out.write("function automatic int always_on_check();\n  int lost = 0;\n")
     for master, name in always_on:
-        pin = "Q" if "Q" in outputs[master] else "QN"
+        pin = "Q" if "Q" in models[master].outputs() else "QN"
         out.write(f"  if ($isunknown({reference(name)}.{pin}) && !$isunknown({reference(name, 'ref_dut')}.{pin})) begin lost++; "
                   f"if (lost <= 10) $error(\"CHECK FAIL: always-on flop {name} unknown at %0.1f ns\", $realtime); end\n")
     out.write("  return lost;\nendfunction\n")
@@ -183,6 +312,8 @@ def rtl_include(args, out):
     if not found:
         fail(f"no LANES in {args.package}")
     lanes = int(found.group(1))
+    out.write(f"`define LANE_REFERENCE {TOP}\n\n")
+    out.write(f'localparam string LANE_DOMAIN = "the outputs of {lanes} lanes";\n\n')
     out.write("task automatic lane_power_lost();\n")
     for lane in range(lanes):
         out.write(f"  force dut.g_lane[{lane}].raw_out = 'x;\n")
@@ -202,8 +333,9 @@ def rtl_include(args, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="gate-level netlist, or rtl")
-    parser.add_argument("output")
+    parser.add_argument("output", help="include for the bench; a netlist's two copies go beside it")
     parser.add_argument("--models", help="folder of the kit's RVT cell models")
+    parser.add_argument("--macros", nargs="*", default=sorted(glob.glob("sim/fakeram_*.v")), help="SRAM models")
     parser.add_argument("--def", dest="def_file", help="final layout, whose PD_LANE group is added")
     parser.add_argument("--extra", help="file of further instance patterns taken as PD_LANE")
     parser.add_argument("--package", default=os.environ.get("DESIGN_PACKAGE", "rtl/grep_engine_pkg.sv"))

@@ -7,6 +7,9 @@ module isolation_tb;
 
   `include "bench_common.svh"
 
+  // generated for the design under test, with the reference's module name
+  `include "lane_power.svh"
+
   // A second copy of the design sees the same inputs and keeps its rail.
   // An always-on flop fails only where it is unknown in the power-cycled
   // copy and known in this one, because unwritten storage outside the
@@ -24,7 +27,7 @@ module isolation_tb;
   logic [SCAN_CHAINS-1:0] ref_scan_out;
   logic [271:0]           ref_pt_out;
 
-  grep_engine ref_dut (
+  `LANE_REFERENCE ref_dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .din_tdata   (din_tdata),
@@ -59,9 +62,6 @@ module isolation_tb;
     .pt_in       (pt_in),
     .pt_out      (ref_pt_out)
   );
-
-  // generated for the design under test
-  `include "lane_power.svh"
 
   int failures = 0;
 
@@ -205,7 +205,7 @@ module isolation_tb;
 
     // rail off: every lane net unknown
     lane_power_lost();
-    $display("rail off at %0.1f ns, lanes forced unknown", $realtime);
+    $display("rail off at %0.1f ns, %s unknown", $realtime, LANE_DOMAIN);
     repeat (300) @(posedge clk);
     apb_read(12'h008, status);
     if (status[5] !== 1'b0) begin
@@ -225,7 +225,7 @@ module isolation_tb;
     join_any
     disable fork;
     lane_power_restored();
-    $display("rail on at %0.1f ns, lane nets released", $realtime);
+    $display("rail on at %0.1f ns", $realtime);
     done = 0;
     fork
       forever begin
@@ -238,8 +238,8 @@ module isolation_tb;
     repeat (100) @(posedge clk);
 
     if (failures == 0) begin
-      $display("CHECK PASS: two searches of %s around a lane power cycle, no unknown at outputs or at %0d always-on points, pass-through intact",
-               folder, ALWAYS_ON_POINTS);
+      $display("CHECK PASS: two searches of %s around a lane power cycle with %s unknown, no unknown at outputs or at %0d always-on points, pass-through intact",
+               folder, LANE_DOMAIN, ALWAYS_ON_POINTS);
     end else begin
       $display("CHECK FAIL: %0d faults", failures);
     end
