@@ -327,8 +327,9 @@ Power domains
 PD_LANE is one rectangle holding every lane and its history SRAM, with its own VDD_LANE
 grid. VSS is shared and joined in metal. Every lane output that enters PD_TOP, the lane
 scan-outs included, passes a library gate in PD_TOP that holds it at its inactive level
-(0) while the lanes are isolated. Inputs into PD_LANE need no clamp. The power intent is
-upf/grep_engine.upf.
+(0) while the lanes are isolated. Inputs into PD_LANE need no clamp. Each lane's clock
+gate drives only its lane, so it belongs to PD_LANE and is placed in the lane's rows. The
+power intent is upf/grep_engine.upf.
 
 Power sequence
 --------------
