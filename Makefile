@@ -39,6 +39,9 @@ include scripts/checks.mk
 # worst paths of a sign-off run, for the run records
 include scripts/paths.mk
 
+# IR results and the checks of the physical hand-off views
+include scripts/handoff.mk
+
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
