@@ -85,11 +85,10 @@ $(LAYOUT_DIR)/pin_map.csv: $(LAYOUT_DIR)/pin_map.csv.inputs
 	python3 flow/pin_map.py $(FINAL_DEF) $@
 
 # each hand-off file and where it is built, as HANDOFF_NAME:SOURCE
-HANDOFF_FILES := $(TOP).gds:$(FINAL_GDS) $(TOP).v:$(FINAL_NETLIST) $(TOP).lef:$(FINAL_LEF) \
+HANDOFF_FILES := $(TOP).gds:$(FINAL_GDS) $(TOP).v:$(FINAL_NETLIST) $(TOP)_pg.v:$(LAYOUT_DIR)/7_final_pg.v $(TOP).lef:$(FINAL_LEF) \
   $(foreach corner,$(SPEF_CORNERS),$(TOP).$(corner).spef:$(LAYOUT_DIR)/7_final.$(corner).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib:$(LAYOUT_DIR)/7_final_$(corner).lib) \
-  $(TOP).upf:upf/$(TOP).upf pin_map.csv:$(LAYOUT_DIR)/pin_map.csv bump_map.csv:$(BUMP_MAP) \
-  $(foreach file,$(SDC_FILES),sdc/$(notdir $(file)):$(file))
+  $(TOP).upf:upf/$(TOP).upf pin_map.csv:$(LAYOUT_DIR)/pin_map.csv bump_map.csv:$(BUMP_MAP)
 
 handoff_name = $(HANDOFF)/$(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))
@@ -104,8 +103,131 @@ $(foreach file,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(file))))
 # the power grid stage rewrites the bump map
 $(HANDOFF)/bump_map.csv: $(LAYOUT_DIR)/2_pdn.odb
 
-views: $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file)))
+# Self-contained hand-off constraints: one session a mode and corner on the
+# final netlist and parasitics resolves every port budget against the clock
+# arrival, and the slow and fast results are joined into one file per mode.
+HANDOFF_MODES := func lanes_off scan_shift
+HANDOFF_SDC_WORK := $(LAYOUT_DIR)/handoff_sdc
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(mode).sdc)
+
+timer_version = $(eval timer_version := $(shell $(OPENROAD) -version 2>&1 | head -n 1))$(timer_version)
+stem_mode = $(basename $(1))
+stem_corner = $(subst .,,$(suffix $(1)))
+
+$(HANDOFF_SDC_WORK)/%.inputs: $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_sdc.tcl $(SDC_FILES) \
+  $(wildcard /opt/signoff/sdc.tcl) FORCE
+	$(call content_stamp,$(timer_version))
+
+$(HANDOFF_SDC_WORK)/%.sdc: $(HANDOFF_SDC_WORK)/%.inputs
+	HANDOFF_MODE=$(call stem_mode,$*) HANDOFF_CORNER=$(call stem_corner,$*) HANDOFF_SDC_DIR=constraints \
+	  HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_SPEF=$(LAYOUT_DIR)/7_final.$(call stem_corner,$*).spef HANDOFF_OUT=$@ \
+	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
+	  || { tail -n 20 $(@:.sdc=.log); exit 1; }
+
+$(HANDOFF)/sdc/%.sdc: $(HANDOFF_SDC_WORK)/%.ss.sdc $(HANDOFF_SDC_WORK)/%.ff.sdc scripts/handoff_sdc_merge.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc_merge.py --mode $* --slow $< --fast $(word 2,$^) --output $@
+
+views: $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file))) $(HANDOFF_SDCS)
+	@rm -f $(filter-out $(HANDOFF_SDCS),$(wildcard $(HANDOFF)/sdc/*.sdc))
 	@ls -l $(HANDOFF) $(HANDOFF)/sdc
+
+# Hand-off timing. Each mode's SDC is read in a fresh session on the hand-off
+# netlist and parasitics, one corner a session. Its worst setup at ss and
+# hold at ff, and every port path in sign-off's reports of those corners,
+# must come within 5 ps of the sign-off run in HANDOFF_SIGNOFF, which must
+# have read this layout and this mode's constraints. Each Liberty view is
+# linked in a one-instance wrapper, and its port timing is held to the flat
+# design's, timed without port drivers since the views are written so.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_CHECK := $(BUILD)/handoff-check
+CLEAN_DIRS += $(HANDOFF_CHECK)
+HANDOFF_PORTS := din_tdata[0] clk paddr[0] pclk hit_tdata[0] clk prdata[0] pclk
+HANDOFF_VIEW_TOLERANCE := 40
+STA ?= sta
+
+signoff_report = $(HANDOFF_SIGNOFF)/timing/$(1)/$(if $(filter ss,$(2)),SS/setup,FF/hold).rpt
+
+# $(call handoff_timing,SDC,CORNER,REPORT DIR,LOG,OTHER SETTINGS) runs one flat session
+define handoff_timing
+	@mkdir -p $(3)
+	CHECK_CORNER=$(2) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(LAYOUT_DIR)/7_final.$(2).spef CHECK_SDC=$(1) \
+	  CHECK_REPORT_DIR=$(3) $(5) \
+	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_timing.tcl > $(4).run 2>&1 \
+	  && mv $(4).run $(4) || { tail -n 20 $(4).run; exit 1; }
+endef
+
+$(HANDOFF_CHECK)/%.inputs: $$(HANDOFF)/sdc/$$(call stem_mode,$$*).sdc $(FINAL_NETLIST) $(FINAL_SPEFS) \
+  scripts/handoff_timing.tcl $$(call signoff_report,$$(call stem_mode,$$*),$$(call stem_corner,$$*)) FORCE
+	$(call content_stamp,$(timer_version))
+
+$(HANDOFF_CHECK)/%.log: $(HANDOFF_CHECK)/%.inputs
+	$(call handoff_timing,$(HANDOFF)/sdc/$(call stem_mode,$*).sdc,$(call stem_corner,$*),$(HANDOFF_CHECK)/$*,$@,\
+	  CHECK_SIGNOFF_REPORTS=$(call signoff_report,$(call stem_mode,$*),$(call stem_corner,$*)))
+
+# flat port timing, from the functional constraints without their drivers
+$(HANDOFF_CHECK)/ports.sdc: $(HANDOFF)/sdc/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(HANDOFF_CHECK)/ports.%.inputs: $(HANDOFF_CHECK)/ports.sdc $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl FORCE
+	$(call content_stamp,$(timer_version) $(HANDOFF_PORTS))
+
+$(HANDOFF_CHECK)/ports.%.log: $(HANDOFF_CHECK)/ports.%.inputs
+	$(call handoff_timing,$(HANDOFF_CHECK)/ports.sdc,$*,$(HANDOFF_CHECK)/ports.$*,$@,CHECK_PORT_TIMING='$(HANDOFF_PORTS)')
+
+# one view a session, in plain OpenSTA
+$(HANDOFF_CHECK)/view_%.log: $(LAYOUT_DIR)/7_final_%.lib $(FINAL_NETLIST) scripts/handoff_liberty.tcl
+	@mkdir -p $(HANDOFF_CHECK)/view_$*
+	CHECK_LIB=$< CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_CHECK)/view_$* CHECK_PORT_TIMING='$(HANDOFF_PORTS)' \
+	  $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -n 20 $@.run; exit 1; }
+
+compare_sdc = python3 scripts/handoff_compare.py sdc --mode $(1) --signoff $(HANDOFF_SIGNOFF) --layout-key $(FINAL_DEF)
+compare_views = python3 scripts/handoff_compare.py liberty --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+  --flat-slow $(HANDOFF_CHECK)/ports.ss.log --flat-fast $(HANDOFF_CHECK)/ports.ff.log
+
+check-views-timing: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(mode).ss.log $(HANDOFF_CHECK)/$(mode).ff.log) \
+  $(HANDOFF_CHECK)/ports.ss.log $(HANDOFF_CHECK)/ports.ff.log $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/view_$(corner).log)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(call compare_sdc,$$mode) --slow $(HANDOFF_CHECK)/$$mode.ss.log --fast $(HANDOFF_CHECK)/$$mode.ff.log || failed=$$((failed + 1)); \
+	done; \
+	$(compare_views) $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).log) || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "check-views-timing: $$failed of $(words $(HANDOFF_MODES) views) comparisons failed"; exit 1; fi
+
+# The same checks on two faulty inputs, which they must refuse: lanes_off's
+# constraints with the apb inputs arriving 50 ps early, and the slow view
+# without the arcs of hit_tdata[0].
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+
+check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.lib $(FINAL_NETLIST) $(FINAL_SPEFS) \
+  scripts/handoff_timing.tcl scripts/handoff_liberty.tcl scripts/handoff_compare.py \
+  tests/bad/apb_hold_early.awk tests/bad/view_without_hit_arcs.awk $(HANDOFF_CHECK)/ports.ss.log $(HANDOFF_CHECK)/ports.ff.log
+	@mkdir -p $(HANDOFF_BAD)/view
+	awk -f tests/bad/apb_hold_early.awk $(HANDOFF)/sdc/lanes_off.sdc > $(HANDOFF_BAD)/lanes_off.sdc
+	@! cmp -s $(HANDOFF)/sdc/lanes_off.sdc $(HANDOFF_BAD)/lanes_off.sdc || { echo "apb_hold_early.awk changed nothing"; exit 1; }
+	$(call handoff_timing,$(HANDOFF_BAD)/lanes_off.sdc,ff,$(HANDOFF_BAD),$(HANDOFF_BAD)/lanes_off.ff.log,\
+	  CHECK_SIGNOFF_REPORTS=$(call signoff_report,lanes_off,ff))
+	@if $(call compare_sdc,lanes_off) --fast $(HANDOFF_BAD)/lanes_off.ff.log > $(HANDOFF_BAD)/lanes_off.compare; then \
+	  echo "the SDC check passed tests/bad/apb_hold_early.awk"; exit 1; \
+	elif grep -q "^FAIL  lanes_off hold FF" $(HANDOFF_BAD)/lanes_off.compare; then \
+	  echo "the SDC check refused tests/bad/apb_hold_early.awk, as it must:"; grep "^FAIL" $(HANDOFF_BAD)/lanes_off.compare | head -n 3; \
+	else \
+	  echo "the SDC check failed for another reason, see $(HANDOFF_BAD)/lanes_off.compare"; exit 1; \
+	fi
+	awk -f tests/bad/view_without_hit_arcs.awk $(LAYOUT_DIR)/7_final_ss.lib > $(HANDOFF_BAD)/view/7_final_ss.lib
+	CHECK_LIB=$(HANDOFF_BAD)/view/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/view \
+	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $(HANDOFF_BAD)/view.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_BAD)/view.log; exit 1; }
+	@if $(compare_views) --view ss=$(HANDOFF_BAD)/view.log > $(HANDOFF_BAD)/view.compare; then \
+	  echo "the view check passed tests/bad/view_without_hit_arcs.awk"; exit 1; \
+	elif grep -q "^FAIL  ss view hit_tdata\[0\] max: no arc" $(HANDOFF_BAD)/view.compare; then \
+	  echo "the view check refused tests/bad/view_without_hit_arcs.awk, as it must:"; grep "^FAIL" $(HANDOFF_BAD)/view.compare; \
+	else \
+	  echo "the view check failed for another reason, see $(HANDOFF_BAD)/view.compare"; exit 1; \
+	fi
+
+.PHONY: check-views-timing check-views-timing-bad
 
 # Equivalence of the last netlist of the flow through placement; another
 # netlist is named by EQ_NETLIST (for example the synthesized one).
@@ -167,20 +289,24 @@ define step_summary
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Every level to GDS, then sign-off and the own scripts that it does not
-# cover. Only SIGNOFF PASS passes: OPEN still leaves pending items.
+# Every level to GDS and the hand-off views, then sign-off at the release bars
+# and the own scripts that it does not cover, the IR results and the checks of
+# the physical hand-off views among them. Only SIGNOFF PASS passes, and with --release
+# an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
-SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan
+SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical
 SIGNOFF_JOBS ?= 3
 
-SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),build,,$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_OUTPUTS) $(FINAL_GDS))
+	$(call run_step,$(SIGNOFF_STEPS_DIR),views,build,$(MAKE) --no-print-directory views)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
+	$(call run_step,$(SIGNOFF_STEPS_DIR),ir,signoff,$(MAKE) --no-print-directory handoff-ir)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
-	$(call step_summary,$(SIGNOFF_STEPS_DIR),build signoff $(SIGNOFF_CHECKS))
+	$(call step_summary,$(SIGNOFF_STEPS_DIR),build views signoff ir $(SIGNOFF_CHECKS))
 
 signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
