@@ -6,7 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 were given only the requirements and the plan. Each finding is a concrete case worked
 through the plan. Severity S is serious and m minor. The last column names the bench
 run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the finding.
-A second reading of the plan added D1 to D3.
+A second reading of the plan added D1 to D3, and a review of the signed-off layout
+added L1 to L6.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,47 @@ A second reading of the plan added D1 to D3.
      - Flushes carry a 14-bit number that neither ``rst_n`` nor abort clears, echoed in
        the empty beat; discard ends only on the latest number.
      - resets (abort, reset, abort with responses held back)
+   * - L1
+     - S
+     - The isolation simulation of the final netlist gave no verdict after 45 minutes at
+       10.6 GB, so the off-on cycle of the routed design was unchecked.
+     - PD_LANE cells run as generated variants of their masters whose outputs, state and
+       SRAM words go unknown while the rail is off, instead of 76,221 forced nets; the
+       checks are unchanged, and the final netlist gives a verdict in under a minute.
+     - isolation simulation on the final netlist (runs/isolation.rst)
+   * - L2
+     - S
+     - Every sign-off mode held ``scan_en`` by case analysis, so the enable tree to about
+       24,700 scan-enable pins, built under the flow's ten-cycle multicycle, was never
+       timed.
+     - The scan_shift mode times ``scan_en`` as an input under its port budget against
+       both clocks, so it checks the enable tree, shift and capture at 100 MHz.
+     - sign-off slack, scan_shift mode (runs/signoff-4.rst, +3,772 ps at SS)
+   * - L3
+     - m
+     - CI ran no coverage after the RTL freeze.
+     - Coverage joins the sign-off checks that CI runs.
+     - CI step sources
+   * - L4
+     - m
+     - The run records named no paths, so what limits the clock and the hold margin was
+       not on record.
+     - A generated record of the worst setup paths at SS and hold paths at FF per mode,
+       each with what dominates it.
+     - runs/paths-signoff-4.rst (``make timing-paths``)
+   * - L5
+     - m
+     - The three lane chains hold 6,204 flops each against about 2,300 in the core
+       chains, and shift time follows the longest.
+     - Kept: a chain that leaves PD_LANE must end through a clamp, and the design has one
+       clamped scan output per lane, so no split of the lane flops shortens the longest
+       chain. The specification gives the reason (Test, Scan).
+     - scan shift simulation and floorplan check on the final layout
+   * - L6
+     - m
+     - The UPF left each lane's clock gate in PD_TOP, which the layout places in the
+       lane's rows on VDD_LANE, and named only AND2x2_ASAP7_75t_L for the clamps, which
+       timing repair sizes and changes to other flavours.
+     - The clock gates are PD_LANE elements, and the isolation strategy lists every AND2
+       that repair may pick.
+     - hand-off check of the supply netlist against the UPF (``make check-views-physical``)

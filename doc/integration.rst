@@ -2,10 +2,20 @@
 Integration notes
 =================
 
-``grep_engine`` is delivered as one flat hard block in ASAP7 with three supplies. This
-document gives the chip integrator what the block needs from its surroundings and
-where each hand-off view comes from. The ports and their protocols are specified in
-doc/interface.rst.
+``grep_engine`` is the compressed-search engine of the storage-array controller, a
+Bloom-pruned LZ4 decode-and-match block, delivered as one flat hard block in ASAP7 at
+1.0 GHz. It holds eight summary banks (``fakeram_256x64``) and three decode lanes, each
+with its history SRAM (``fakeram_256x128``). The lanes sit in their own region, PD_LANE,
+on a rail that the power manager switches off when no search is queued (VDD_LANE).
+Everything else is on the always-on rail VDD, and VSS is shared. The ports, registers
+and protocols are specified in the interface specification (doc/interface.rst), and the
+architecture in the engine specification (doc/spec.rst).
+
+Unless a row names another source, the figures below come from sign-off 3, the
+whole ``signoff run`` on the layout of commit 1a28a54 (runs/signoff-3.rst, report in
+build/signoff/grep_engine/report.json), and from the final layout of that commit in
+build/pnr. Sign-off 4 ran on the same layout (the final DEF has the same checksum) and
+reported the same IR drops (runs/signoff-4.rst).
 
 Outline
 =======
@@ -16,144 +26,682 @@ Outline
    * - Item
      - Value
    * - die
-     - 278.64 x 185.76 um (51,760 um2), frozen with the RTL
-   * - core
-     - inset 2.16 um on every side, 49,773 um2
+     - 278.64 x 185.76 um (51,760 um2), origin at (0, 0), LEF class BLOCK
+   * - core rows
+     - inset 2.16 um on every side, 274.32 x 181.44 um (49,773 um2)
    * - PD_LANE
-     - x 2.16 to 229.72 um, y 62.37 to 183.60 um, against the north edge
-   * - signal layers
+     - x 2.160 to 229.716 um, y 62.370 to 183.600 um, against the north and west
+       edges of the core
+   * - pass-through stages
+     - fences at x 229.716 to 247.860 um, y 2.160 to 12.150 um (stage 1) and
+       y 173.610 to 183.600 um (stage 2)
+   * - signal routing
      - M1 to M7
-   * - power layers
-     - M8 and M9 carry only power; VDD, VDD_LANE and VSS straps on M9 under the bumps
+   * - power
+     - M8 and M9, with the supply pins as M9 straps
+   * - obstruction
+     - the LEF obstructs M1 to M9 over the whole outline
 
-The outline is computed by flow/floorplan.tcl from the synthesized area, scan, the
-clock tree and repair, and the hold buffers in front of the macros, for 52% final
-utilization, and is then held by ``DIE_HEIGHT`` in flow/flow.mk.
+The top level routes nothing over the block. Its only connections on M9 are the bumps.
+The outline was fixed by the first placements and frozen with the RTL (doc/spec.rst,
+section Floorplan).
 
 Pins
 ====
 
-.. list-table::
+Every signal pin is one rectangle on the die edge, centred on a routing track of its
+layer. Pins on the west and east edges are on M4 (0.084 x 0.024 um) or M6
+(0.069 x 0.032 um), and pins on the south and north edges on M5 (0.024 x 0.4 um) or M7
+(0.032 x 0.4 um). doc/pin_map.csv lists each pin's direction, edge, layer and centre in
+um. It is written by flow/pin_map.py from the final DEF, and ``make views`` writes it
+again into build/handoff/. The tables summarise it, with the span of each group along
+its edge.
+
+.. list-table:: West edge (x = 0), 346 pins, y spans in um
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - west
-     - ``clk``, ``rst_n``, data in (``din_*``), fetch requests (``fetch_*``)
-   * - east
-     - hits (``hit_*``), APB (``pclk``, ``presetn``, ``p*``), ``rail_req``,
-       ``rail_ack``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   * - south
-     - ``pt_in[271:0]``
-   * - north
-     - ``pt_out[271:0]``, bit i at the same x as ``pt_in[i]``
+   * - Port
+     - Direction
+     - Pins
+     - Layers
+     - Span
+   * - ``din_tdata``
+     - in
+     - 256
+     - M4, M6
+     - 28.188 to 60.368
+   * - ``din_tkeep``
+     - in
+     - 32
+     - M4, M6
+     - 32.720 to 39.248
+   * - ``din_tid``
+     - in
+     - 3
+     - M4, M6
+     - 39.900 to 50.384
+   * - ``din_tlast``, ``din_tvalid``, ``din_tready``
+     - in, in, out
+     - 3
+     - M6, M4, M4
+     - 49.980 to 56.796
+   * - ``fetch_req``
+     - out
+     - 48
+     - M4, M6
+     - 38.268 to 49.020
+   * - ``fetch_valid``, ``fetch_ready``
+     - out, in
+     - 2
+     - M4
+     - 43.068, 43.356
+   * - ``rst_n``
+     - in
+     - 1
+     - M6
+     - 58.192
+   * - ``clk``
+     - in
+     - 1
+     - M4
+     - 59.292
 
-Horizontal pins are on M4 and M6 and vertical pins on M5 and M7. doc/pin_map.csv
-gives each pin's edge, layer and position on the final layout of sign-off 3. It is
-written by flow/pin_map.py from the final DEF, and ``make views`` writes it again into
-build/handoff/.
+.. list-table:: East edge (x = 278.64), 166 pins, y spans in um
+   :header-rows: 1
 
-Power
+   * - Port
+     - Direction
+     - Pins
+     - Layers
+     - Span
+   * - ``hit_tdata``
+     - out
+     - 64
+     - M4, M6
+     - 42.300 to 51.804
+   * - ``hit_tlast``, ``hit_tvalid``, ``hit_tready``
+     - out, out, in
+     - 3
+     - M4, M4, M6
+     - 46.716 to 47.484
+   * - ``paddr``, ``pwdata``
+     - in
+     - 44
+     - M4, M6
+     - 57.660 to 63.516
+   * - ``prdata``
+     - out
+     - 32
+     - M4, M6
+     - 58.140 to 64.208
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 3
+     - M4
+     - 61.116 to 61.308
+   * - ``pready``, ``pslverr``
+     - out
+     - 2
+     - M6, M4
+     - 61.264, 61.596
+   * - ``pclk``, ``presetn``
+     - in
+     - 2
+     - M4
+     - 60.636, 58.524
+   * - ``rail_req``, ``rail_ack``
+     - out, in
+     - 2
+     - M4, M6
+     - 58.908, 56.784
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 2
+     - M6, M4
+     - 59.088, 104.892
+   * - ``scan_in[2:0]``, ``scan_in[5:3]``
+     - in
+     - 6
+     - M4, M6
+     - 0.732 to 0.924, 184.400 to 184.956
+   * - ``scan_out``
+     - out
+     - 6
+     - M4, M6
+     - 56.656 to 183.504
+
+.. list-table:: South and north edges, x spans in um
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Pins
+     - Layers
+     - Span
+   * - ``pt_in``
+     - south (y = 0)
+     - 272
+     - 136 on M5, 136 on M7
+     - 230.076 to 247.440
+   * - ``pt_out``
+     - north (y = 185.76)
+     - 272
+     - 136 on M5, 136 on M7
+     - 230.076 to 247.440
+
+Bit i of ``pt_out`` stands at exactly the x of bit i of ``pt_in``, on the same layer, so
+that the neighbour's bus continues in a straight line through the block.
+
+Bumps
 =====
+
+Bumps stand on a 50 um grid over the block, with 16 um pads, VSS alternating with power
+like a checkerboard, and every power bump over PD_LANE carrying VDD_LANE. The grid is
+shifted so that no pad crosses the edge of PD_LANE. flow/bump_map.csv (written by
+flow/pdn.tcl, handed off as bump_map.csv) lists each bump's centre. Every pad lies over
+at least one M9 strap of its net, and the block's supply pins in the LEF are these
+straps: 25 rectangles of VDD, 21 of VDD_LANE and 47 of VSS, 1.6 um wide.
+
+.. list-table:: Bump nets by centre (um), north row first
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 13.5
+     - 63.5
+     - 113.5
+     - 163.5
+     - 213.5
+     - 263.5
+   * - 177.5
+     - VDD_LANE
+     - VSS
+     - VDD_LANE
+     - VSS
+     - VDD_LANE
+     - VSS
+   * - 127.5
+     - VSS
+     - VDD_LANE
+     - VSS
+     - VDD_LANE
+     - VSS
+     - VDD
+   * - 77.5
+     - VDD_LANE
+     - VSS
+     - VDD_LANE
+     - VSS
+     - VDD_LANE
+     - VSS
+   * - 27.5
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+That is 4 VDD, 8 VDD_LANE and 12 VSS bumps. Sign-off's IR analysis feeds each net at
+points on its M9 straps under its own pads (flow/power_sources.toml, written by
+flow/pdn.tcl): 21 points for VDD, 33 for VDD_LANE and 48 for VSS.
+
+Supplies and domains
+====================
+
+The power intent is upf/grep_engine.upf, handed off as grep_engine.upf.
 
 .. list-table::
    :header-rows: 1
 
    * - Supply
      - Domain
+     - Voltage
      - Contents
    * - VDD
      - PD_TOP
-     - everything outside the lanes, the clamps, the lane clock gates, the summary banks
+     - 0.70 V, always on
+     - everything outside the lanes: probe unit and summary banks, scheduler, hit
+       merger, APB registers, BIST, power sequencer, pass-through stages, clamps
    * - VDD_LANE
      - PD_LANE
-     - the lanes and their history SRAMs; switched off at its regulator by the power
-       manager
+     - 0.70 V or off
+     - the three lanes with their history SRAMs
    * - VSS
-     - shared
-     - joined in metal across the PD_LANE boundary
+     - both
+     - 0 V
+     - one net, joined in metal across the PD_LANE boundary
 
-Bumps stand on a 50 um grid over the block, with VSS alternating with power, and the
-power bumps over PD_LANE carry VDD_LANE. flow/bump_map.csv lists each bump's centre and
-net, and flow/power_sources.toml the feed points that sign-off's IR check uses. Both
-files are written by flow/pdn.tcl. The power intent is upf/grep_engine.upf.
+The UPF defines two power states, ``lanes_on`` (VDD on, VDD_LANE on) and ``lanes_off``
+(VDD on, VDD_LANE off). Every lane output that enters PD_TOP, the lane scan outputs
+included, passes an AND gate in PD_TOP (``g_lane[i].u_clamp``) that holds it at 0 while
+``lane_iso`` is high. The UPF names these gates as its isolation strategy on VDD.
+Signals into PD_LANE need no clamp.
 
-The power manager must follow the rail handshake of doc/interface.rst: it raises
-VDD_LANE and then ``rail_ack`` after ``rail_req`` rises, and drops ``rail_ack`` after
-the rail is off once ``rail_req`` falls. ``rail_ack`` may change at any time relative to
-``clk``.
-
-Clocks and resets
-=================
-
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other. Both must
-run while either reset is asserted. ``rst_n`` and ``presetn`` each need at least 60 ns
-low. In scan shift both clock ports run at 100 MHz with ``scan_en`` and ``test_mode``
-high.
-
-Port budgets count from the mean clock arrival at the block's registers, as the SDC
-states with sign-off's ``at_mean_arrival``. The block's clock insertion delay is
-reported in the runs/ records of the last layout.
-
-Constraints
-===========
+The supply netlist build/pnr/7_final_pg.v holds 103,330 instances. Each was compared
+with the final DEF (its group PD_LANE, its region and its special nets) by
+``make check-views-physical``, with this result:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - File
-     - Case analysis
-   * - func
-     - constraints/func.sdc
-     - ``scan_en`` = 0, ``test_mode`` = 0
-   * - lanes_off
-     - constraints/lanes_off.sdc
-     - as func, and the lane clamps closed and the lane clock gates off
-   * - scan_shift
-     - constraints/scan_shift.sdc
-     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
+   * - Power pin on
+     - Instances
+     - Which
+   * - VDD
+     - 18,957 cells, 8 macros
+     - PD_TOP logic and the summary banks
+   * - VDD
+     - 459
+     - the clamp gates (153 per lane)
+   * - VDD
+     - 3,627
+     - tap cells outside PD_LANE
+   * - VDD_LANE
+     - 75,708 cells, 3 macros
+     - cells and history SRAMs under ``g_lane[i].u_lane``
+   * - VDD_LANE
+     - 222
+     - further members of the PD_LANE group: 219 cells named by number (clock-tree
+       and repair buffers and gates that drive only lane cells) and the three lane
+       clock gates ``g_lane[i].u_lane_cg.u_icg``
+   * - VDD_LANE
+     - 4,346
+     - tap cells in the rows of PD_LANE, which are not group members
+   * - VSS
+     - 103,330
+     - every instance
 
-The three files source constraints/clocks.sdc, constraints/ports.sdc and
-constraints/crossings.sdc. With ``set ::views 1`` the port driving cells are left out,
-which is how the block's timing views are written.
+Fill and decap cells (152,946) are in the DEF and the GDS but not in the netlist. They
+take the rail of the rows they stand in: 57,837 on VDD and 95,109 on VDD_LANE, as the
+DEF's special nets confirm.
 
-Hand-off views
+The same check compares the UPF with the layout and finds two differences, which are
+open. The layout puts the three lane clock gates into PD_LANE on VDD_LANE, because they
+drive only lane registers, while the UPF leaves ``g_lane[i]/u_lane_cg`` in PD_TOP.
+Their enable comes from the always-on sequencer and needs no clamp. Timing repair has
+also resized or swapped most clamp gates (427 AND2x2_ASAP7_75t_R, 28 AND2x4_ASAP7_75t_R,
+1 AND2x6_ASAP7_75t_R and 3 AND2x2_ASAP7_75t_L remain), while the UPF's
+``use_interface_cell`` names AND2x2_ASAP7_75t_L only. A power-aware tool that reads the
+UPF against the netlist will report both until one of the two is changed.
+
+Rail handshake
 ==============
 
-``make views`` rebuilds the block from its sources and collects the views in
-build/handoff/.
+The power manager sees a four-phase handshake on two wires: ``rail_req`` from the block
+and ``rail_ack`` back. ``rail_req`` is a register on ``clk``, and ``rail_ack`` is
+asynchronous and enters one two-flop synchronizer on ``clk``. ``rail_req`` changes only
+when the synchronized ``rail_ack`` equals it, so the manager must answer each edge of
+``rail_req`` with one edge of ``rail_ack``, without glitches. It may take any time to do
+so, and a slow answer only delays the search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Block
+     - Power manager
+   * - 1
+     - raises ``rail_req`` on an accepted START or BIST_START while the rail is off
+     - ramps VDD_LANE to 0.70 V, then raises ``rail_ack``
+   * - 2
+     - synchronizes ``rail_ack`` (2 cycles), runs the lane clocks with the lanes held
+       in reset (16 cycles), releases the reset, opens the clamps 2 cycles later and
+       sets STATUS.LANES_ON
+     - holds VDD_LANE and ``rail_ack``
+   * - 3
+     - once no search or self-test is active, every lane is idle and the end record
+       has been transferred: stops the lane clocks, clamps the lane outputs, resets
+       the lanes (2 cycles), then drops ``rail_req``
+     - may switch VDD_LANE off at once, since the lanes are clamped and in reset, and
+       drops ``rail_ack`` when the rail is off
+   * - 4
+     - waits for the synchronized ``rail_ack`` to fall before any new power-up
+     -
+
+The lanes therefore decode no earlier than about 20 ``clk`` cycles after ``rail_ack``
+rises. A power-up that has started always completes, and a power-down always completes
+before the next power-up. While ``rst_n`` is asserted ``rail_req`` is low, and after the
+reset the block waits for ``rail_ack`` to be low before its first power-up. With
+``test_mode`` high, gates after the sequencer hold ``rail_req`` high, the clamps open
+and the lane reset released, so VDD_LANE must be up for scan test. The power sequence
+is specified in doc/spec.rst, section Power sequence, and in doc/interface.rst, section
+Power.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Operation
+     - Scan shift
+   * - ``clk``
+     - core clock, through one clock gate per lane and per summary bank
+     - 1.0 ns, uncertainty 30 ps setup, 10 ps hold
+     - 10 ns, 30 ps setup
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 10 ns, uncertainty 300 ps setup, 10 ps hold
+     - 10 ns, 30 ps setup
+   * - ``rst_n``
+     - core reset, active low
+     - at least 60 ns low, with both clocks running
+     -
+   * - ``presetn``
+     - APB reset, active low
+     - at least 60 ns low, with both clocks running
+     -
+
+Both clocks must run while either reset is low. Each reset asserts asynchronously and
+is released through its own synchronizer: the logic behind it is in reset from the
+second edge of its clock after the input falls until the fourth edge after it rises.
+The reset inputs reach only their synchronizers, within 1 ns of wire, and have no hold
+check. In scan shift both clock ports run at 100 MHz with ``scan_en`` and ``test_mode``
+high.
+
+Port budgets count from the mean clock arrival at the block's registers. The arrivals
+that sign-off 3 measured in the func mode are below. Sign-off 3 gave a clock skew of
+28.7 ps and a port skew of 11.1 ps.
+
+.. list-table:: Mean clock arrival at the registers, sign-off 3, func mode
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 371.3 ps
+     - 279.1 ps
+     - 226.7 ps
+   * - ``pclk``
+     - 87.6 ps
+     - 63.6 ps
+     - 49.6 ps
+
+Port budgets by mode
+====================
+
+A budget is the delay taken outside the block, from the clock edge at the mean arrival,
+as constraints/ports.sdc sets it with ``set_input_delay`` and ``set_output_delay``. The
+minimum delay is 0 ps on every port. Inputs are driven by BUFx2_ASAP7_75t_L and every
+output carries 10 fF. The modes are constraints/func.sdc, constraints/lanes_off.sdc and
+constraints/scan_shift.sdc, which source clocks.sdc, ports.sdc and crossings.sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, lanes_off
+     - scan_shift
+   * - ``din_tdata``, ``din_tkeep``, ``din_tid``, ``din_tlast``, ``din_tvalid`` (in),
+       ``din_tready`` (out)
+     - clk
+     - 450 ps
+     - 4 ns
+   * - ``fetch_req``, ``fetch_valid`` (out), ``fetch_ready`` (in)
+     - clk
+     - 400 ps
+     - 4 ns
+   * - ``hit_tdata``, ``hit_tlast``, ``hit_tvalid`` (out), ``hit_tready`` (in)
+     - clk
+     - 400 ps
+     - 4 ns
+   * - ``pt_in`` (in), ``pt_out`` (out)
+     - clk
+     - 500 ps
+     - 4 ns
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata`` (in), ``prdata``,
+       ``pready``, ``pslverr`` (out)
+     - pclk
+     - 4 ns
+     - 4 ns
+   * - ``rail_req`` (out)
+     - clk
+     - 400 ps
+     - 4 ns
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - clk
+     - 400 ps
+     - 4 ns
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - pclk
+     - 4 ns
+     - 4 ns
+   * - ``scan_en``
+     - clk
+     - held at 0
+     - 4 ns against clk and against pclk
+   * - ``test_mode``
+     - clk
+     - held at 0
+     - held at 1
+   * - ``rail_ack``, ``rst_n``, ``presetn``
+     - none
+     - at most one ``clk`` period (1 ns) of wire to the synchronizer, no hold check
+     - the same bound at the 10 ns period
+
+In lanes_off, case analysis also holds every clamp gate closed and the lane clock gates
+off. Between ``clk`` and ``pclk`` every path is bounded to one ``clk`` period and has no
+hold check (constraints/crossings.sdc). Cells and nets carry 5% on-chip variation each
+way, and the SRAMs 10%, because their timing views are typical only.
+
+Timing views and corners
+========================
+
+``make views`` writes one Liberty view per corner from the final database, each in a
+session that loads only that corner's libraries (flow/views.tcl), with the func mode's
+constraints and without the port driving cells, which would otherwise count into every
+arc of the view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Parasitics read
+   * - ss
+     - grep_engine_ss.lib, 0.63 V, 100 C
+     - grep_engine.ss.spef
+   * - tt
+     - grep_engine_tt.lib, 0.70 V, 25 C
+     - grep_engine.ss.spef
+   * - ff
+     - grep_engine_ff.lib, 0.77 V, 0 C
+     - grep_engine.ff.spef
+
+The kit has one set of extraction rules, so the ss and ff SPEF files are identical, byte
+for byte, and the corners differ only in their cell libraries. The timing model writer
+leaves out path exceptions given with ``-through`` or ``-to`` (it warns so in each
+session), so a view can be tighter than the block. Only the func mode has a Liberty
+view.
+
+The SDC files that ``make views`` copies into build/handoff/sdc/ are the project's
+constraints as they are. They source one another and the sign-off command's SDC procedures
+(/opt/signoff/sdc.tcl) for the mean clock arrival, so they are not self-contained. A
+self-contained SDC per mode is not part of the hand-off files listed below.
+
+IR drop
+=======
+
+Sign-off 3 ran a static IR analysis of each rail on the final layout, with ideal sources
+at the feed points under the bumps, at the power of the peak window: 52.22 mW at the TT
+corner in the func mode, with the activity of the bench's workload run from 5,587 to
+10,137 ns (of 63,224.5 ns), every lane decoding while the next column's summaries load.
+The limit at that power is 2.4%, which is the 3% target at 1.25 times peak.
+
+.. list-table:: Static IR drop, sign-off 3 on the layout of 1a28a54
+   :header-rows: 1
+
+   * - Rail
+     - Power on the rail
+     - Worst drop
+     - Share of 0.7 V
+     - Location (x, y in um)
+     - Instance
+   * - VDD
+     - 14.4 mW
+     - 11.79 mV
+     - 1.68%
+     - 17.334, 60.750
+     - ``clkbuf_0_clk``
+   * - VDD_LANE
+     - 37.9 mW
+     - 7.41 mV
+     - 1.06%
+     - 81.324, 152.010
+     - ``clkbuf_leaf_46__05708_``
+   * - VSS
+     - 52.2 mW
+     - 7.99 mV
+     - 1.14%
+     - 133.326, 139.320
+     - ``g_lane[2].u_lane/clkbuf_0_g_lane_1__u_lane__06270_``
+
+The static solution is linear in the currents, so at 1.25 times peak the drops scale to
+2.11%, 1.32% and 1.43%. The drops are measured from the bumps, so the package and the
+chip's connection to the bumps add to them: at 1.25 times peak, 0.89% of 0.7 V (6.3 mV)
+on VDD is left for everything above the bumps within a 3% budget. The SRAMs' power
+comes from their typical-only views, so these figures are estimates.
+
+The maps show the worst drop of each 1 um square over the die, on one scale for all
+three rails. Grey areas hold no cell of that rail, such as the SRAMs and, for VDD,
+PD_LANE. The cross marks the worst pin.
+
+.. image:: ir_VDD.png
+   :alt: static IR drop map of VDD, sign-off 3: worst 11.79 mV at the west end of the PD_LANE boundary
+
+.. image:: ir_VDD_LANE.png
+   :alt: static IR drop map of VDD_LANE, sign-off 3: worst 7.41 mV between the first and second lane
+
+.. image:: ir_VSS.png
+   :alt: static IR drop map of VSS, sign-off 3: worst 7.99 mV in lane 2
+
+The pictures and build/handoff/ir/ir_results.csv are generated by scripts/ir_results.py
+(``make handoff-ir``, and ``make ir-pictures`` for the copies in doc/) from the run's
+ir/ folder and report.json. The script stops when a file is missing or cannot be read,
+when the DEF beside it is not the one the run read, or when the voltage file, the
+solver's log and the report disagree on the worst drop.
+
+Hand-off files
+==============
+
+``make views`` collects the views in build/handoff/. ``make handoff-ir`` adds the IR
+results in build/handoff/ir/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Source
+   * - grep_engine.gds
+     - layout, cells merged from the kit's GDS
+     - build/pnr/grep_engine.gds (flow/gds.py)
+   * - grep_engine.lef
+     - abstract: outline, pins, obstructions
+     - build/pnr/7_final.lef
+   * - grep_engine.v
+     - final netlist, without supply pins
+     - build/pnr/7_final.v
+   * - grep_engine_ss.lib, grep_engine_tt.lib, grep_engine_ff.lib
+     - timing views, func mode
+     - build/pnr/7_final_{ss,tt,ff}.lib
+   * - grep_engine.ss.spef, grep_engine.ff.spef
+     - parasitics of the final layout
+     - build/pnr/7_final.{ss,ff}.spef
+   * - sdc/
+     - clocks.sdc, crossings.sdc, func.sdc, lanes_off.sdc, ports.sdc, scan_shift.sdc
+     - constraints/
+   * - grep_engine.upf
+     - power intent
+     - upf/grep_engine.upf
+   * - pin_map.csv, bump_map.csv
+     - pin and bump positions
+     - build/pnr/pin_map.csv, flow/bump_map.csv
+   * - ir/
+     - ir_VDD.png, ir_VDD_LANE.png, ir_VSS.png, ir_results.csv
+     - sign-off 3 (scripts/ir_results.py)
+
+The supply netlist build/pnr/7_final_pg.v is not among the hand-off files, although the
+supply check reads it.
+
+Checks of the views
+===================
+
+``make check-views-physical`` reads the physical views after ``make views``, each in
+the tool or the way its user reads it, and ``make check-views-physical-bad`` shows that
+every check fails on a faulty copy (tests/bad/). Both are defined in scripts/handoff.mk.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Source
-   * - GDS
-     - the final layout, cells merged from the kit's GDS by flow/gds.py
-   * - netlist
-     - the final layout's Verilog
-   * - SPEF
-     - extracted per corner (slow and fast)
-   * - LEF
-     - an abstract of the final layout
-   * - Liberty
-     - one timing view per corner, each written in a session with only that corner
-       loaded
-   * - SDC
-     - constraints/ for every mode
-   * - UPF, pin map, bump map
-     - upf/grep_engine.upf, build/handoff/pin_map.csv, flow/bump_map.csv
+     - Read with
+     - Compared with
+     - Result
+   * - grep_engine.lef
+     - KLayout's LEF reader, with the kit's technology LEF and layer map
+     - the GDS: outline, and every pin shape and layer; the pin map
+     - agrees: 1,059 pins with 1,149 shapes
+   * - grep_engine.gds
+     - KLayout
+     - the LEF: outline on layer 235/0, pin shapes on datatype 251, labels on
+       datatype 2
+     - agrees: 1,059 labels, each on a shape of its own pin
+   * - 7_final_pg.v
+     - scripts/check_views_physical.py
+     - the DEF's components, PD_LANE group and region, and special nets
+     - every instance on its domain's rail and on VSS
+   * - grep_engine.upf
+     - scripts/check_views_physical.py
+     - the supply netlist and the DEF
+     - two differences (see `Supplies and domains`_), open
+   * - pin_map.csv, doc/pin_map.csv
+     - scripts/check_views_physical.py
+     - the DEF's pins and routing tracks
+     - agrees: 1,059 pins, each on its edge and on a track
+   * - bump_map.csv
+     - scripts/check_views_physical.py
+     - the DEF's M9 straps and PD_LANE region, the 50 um pitch, the alternation
+     - agrees: 24 bumps, each over a strap of its own net
+   * - flow/power_sources.toml
+     - scripts/check_views_physical.py
+     - the bump map and the M9 straps
+     - agrees: every feed point on a strap of its net under one of its bumps
+
+Not read by these checks: the Liberty, SPEF and SDC files, the netlist without supply
+pins, and the GDS's cells below the top. No router or top-level floorplan has read the
+LEF, and the LEF carries no antenna data. DRC and LVS of the GDS are sign-off's
+(sign-off 3 passed both, with the SRAMs taken as black boxes from their LEF pins, and
+ASAP7 has no LVS deck: its LVS traced metal and vias to the cells' pins). The UPF has
+not been read by a power-aware tool.
+
+Estimates from the SRAM views
+=============================
+
+The kit's SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) come with LEF and a
+typical-only Liberty view, and no layout. Every figure that rests on them is an
+estimate:
+
+- timing at every corner, in sign-off and in the three Liberty views, since the SRAM
+  arcs are the typical ones at every corner, derated by 10% each way in the SDC
+- power (14.9 mW of the 52.2 mW at peak is the SRAMs') and therefore the IR drops
+- the GDS, in which the eleven SRAM instances are empty cells, so that the chip's GDS
+  needs the real SRAM layouts merged in, and DRC and LVS covered the SRAMs only as black
+  boxes
 
 Test
 ====
 
-The block has ``LANES + 3`` scan chains (six with three lanes). Chains 0 to 2 are the
-lanes, each within PD_LANE and leaving through its clamp. Chains 3 and 4 hold the
-clk-domain flops on VDD, and chain 5 the pclk-domain flops. ASAP7's scan flop has only
-an inverted output, so a chain inverts when it holds an odd number of flops. The
-layout writes each chain's length and inversion to build/pnr/scan_chains.txt.
-
-Memory BIST is started over APB (CTRL.BIST_START) and tests every macro. Software
-compares BIST_SIGNATURE with the value that model/bist.py computes, which for three
-lanes is 0xE0914E75.
+The block has six scan chains, each within one supply and one clock. Chains 0 to 2
+are the lanes (6,204 flops each), each leaving PD_LANE through its clamp, chains 3 and 4
+hold the clk-domain flops on VDD (2,317 and 2,318), and chain 5 the pclk-domain flops
+(88). ASAP7's scan flop has only an inverted output, so a chain with an odd number of
+flops inverts, which is chain 3. build/pnr/scan_chains.txt gives these for the built
+layout. Memory BIST is started over APB (CTRL.BIST_START) and tests every SRAM. For
+three lanes the signature in BIST_SIGNATURE is 0xE0914E75, as model/bist.py computes it.
