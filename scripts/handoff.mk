@@ -10,10 +10,10 @@ CHECK_DIR ?= $(BUILD)/checks
 PYTHON_EXE ?= python3
 POWER_SOURCES ?= flow/power_sources.toml
 
-# IR results: the name of the run goes into every picture and table, so it
-# changes together with the folder
+# IR results, each picture and table named after the commit whose layout the
+# sign-off run judged
 IR_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
-IR_RUN ?= sign-off 4, layout of fdf5218
+IR_RUN ?= sign-off run of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 IR_LAYOUT ?= $(LAYOUT_DIR)/7_final.def
 IR_RAILS := VDD VDD_LANE VSS
 
