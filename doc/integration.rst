@@ -11,11 +11,10 @@ Everything else is on the always-on rail VDD, and VSS is shared. The ports, regi
 and protocols are specified in the interface specification (doc/interface.rst), and the
 architecture in the engine specification (doc/spec.rst).
 
-Unless a row names another source, the figures below come from sign-off 3, the
-whole ``signoff run`` on the layout of commit 1a28a54 (runs/signoff-3.rst, report in
-build/signoff/grep_engine/report.json), and from the final layout of that commit in
-build/pnr. Sign-off 4 ran on the same layout (the final DEF has the same checksum) and
-reported the same IR drops (runs/signoff-4.rst).
+Unless a row names another source, the figures below come from sign-off 4, the whole
+``signoff run`` on the layout of commit fdf5218 (runs/signoff-4.rst), which is also the
+release layout: sign-off 3 (commit 1a28a54), sign-off 4 and the release run all read a
+final DEF with the same checksum.
 
 Outline
 =======
@@ -316,14 +315,12 @@ Fill and decap cells (152,946) are in the DEF and the GDS but not in the netlist
 take the rail of the rows they stand in: 57,837 on VDD and 95,109 on VDD_LANE, as the
 DEF's special nets confirm.
 
-The same check compares the UPF with the layout and finds two differences, which are
-open. The layout puts the three lane clock gates into PD_LANE on VDD_LANE, because they
-drive only lane registers, while the UPF leaves ``g_lane[i]/u_lane_cg`` in PD_TOP.
-Their enable comes from the always-on sequencer and needs no clamp. Timing repair has
-also resized or swapped most clamp gates (427 AND2x2_ASAP7_75t_R, 28 AND2x4_ASAP7_75t_R,
-1 AND2x6_ASAP7_75t_R and 3 AND2x2_ASAP7_75t_L remain), while the UPF's
-``use_interface_cell`` names AND2x2_ASAP7_75t_L only. A power-aware tool that reads the
-UPF against the netlist will report both until one of the two is changed.
+The same check compares the UPF with the layout. The three lane clock gates are PD_LANE
+elements in the UPF, since they drive only lane registers and are placed in the lane's
+rows on VDD_LANE. Their enable comes from the always-on sequencer and needs no clamp.
+Timing repair resizes the clamp gates and changes their flavour (427 AND2x2_ASAP7_75t_R,
+28 AND2x4_ASAP7_75t_R, 1 AND2x6_ASAP7_75t_R and 3 AND2x2_ASAP7_75t_L remain), and the
+UPF's ``use_interface_cell`` lists every AND2 that repair may pick.
 
 Rail handshake
 ==============
@@ -403,10 +400,11 @@ check. In scan shift both clock ports run at 100 MHz with ``scan_en`` and ``test
 high.
 
 Port budgets count from the mean clock arrival at the block's registers. The arrivals
-that sign-off 3 measured in the func mode are below. Sign-off 3 gave a clock skew of
-28.7 ps and a port skew of 11.1 ps.
+that sign-off 4 measured in the func mode are below. Sign-off 4 gave a clock skew of
+28.7 ps and a port skew of 11.1 ps in func (20.3 ps in scan_shift, where every register
+is on the ``scan_en`` port path).
 
-.. list-table:: Mean clock arrival at the registers, sign-off 3, func mode
+.. list-table:: Mean clock arrival at the registers, sign-off 4, func mode
    :header-rows: 1
 
    * - Clock
@@ -520,21 +518,59 @@ leaves out path exceptions given with ``-through`` or ``-to`` (it warns so in ea
 session), so a view can be tighter than the block. Only the func mode has a Liberty
 view.
 
-The SDC files that ``make views`` copies into build/handoff/sdc/ are the project's
-constraints as they are. They source one another and the sign-off command's SDC procedures
-(/opt/signoff/sdc.tcl) for the mean clock arrival, so they are not self-contained. A
-self-contained SDC per mode is not part of the hand-off files listed below.
+The hand-off constraints are one self-contained SDC per mode in build/handoff/sdc/
+(func.sdc, lanes_off.sdc, scan_shift.sdc), in ps and fF, written by ``make views``
+(scripts/handoff_sdc.tcl and scripts/handoff_sdc_merge.py). They hold no source, procedure,
+variable or absolute path. They set propagated clocks, the uncertainties, 5% derates on
+cells and nets and 10% on the SRAMs, the case analysis of the mode, the exceptions with
+their reasons, a BUFx2_ASAP7_75t_L driver on every input and 10 fF on every output. The
+project's own constraints (constraints/) take the port budgets against the registers' mean
+clock arrival from the sign-off command's procedures, and are not handed off.
+
+Every port delay in the hand-off files is a number from the clock edge at the clock port:
+the budget plus the mean register clock arrival of the final layout, the slow corner's
+late arrival for ``-max`` and the fast corner's early arrival for ``-min``.
+
+.. list-table:: Clock arrival folded into the port delays (ps)
+   :header-rows: 1
+
+   * - Mode
+     - clk, ss late (-max)
+     - clk, ff early (-min)
+     - pclk, ss late (-max)
+     - pclk, ff early (-min)
+   * - func, scan_shift
+     - 396.07
+     - 203.74
+     - 96.41
+     - 44.60
+   * - lanes_off
+     - 393.59
+     - 204.63
+     - 96.41
+     - 44.60
+
+The files are therefore exact for setup at ss and hold at ff. At other corners the port
+delays are off by the difference in clock arrival, and hold at ss reads pessimistic at
+the inputs (down to -81.8 ps on ``scan_in[1]`` in func), which is not a real miss.
+
+The Liberty views must be timed with propagated clocks. With ideal clocks the timer
+subtracts the view's internal clock-tree delay (279 ps early and 379 ps late at ss) from
+every arc. The views have no port drivers. Their input checks match flat timing within
+0.05 ps, and their clock-to-output arcs are up to 28 ps optimistic at 10 fF, because the
+view's load axis (0.78, 23 and 46 fF) has no point at 10 fF. runs/handoff-timing.rst
+records both comparisons.
 
 IR drop
 =======
 
-Sign-off 3 ran a static IR analysis of each rail on the final layout, with ideal sources
+Sign-off 4 ran a static IR analysis of each rail on the final layout, with ideal sources
 at the feed points under the bumps, at the power of the peak window: 52.22 mW at the TT
 corner in the func mode, with the activity of the bench's workload run from 5,587 to
 10,137 ns (of 63,224.5 ns), every lane decoding while the next column's summaries load.
 The limit at that power is 2.4%, which is the 3% target at 1.25 times peak.
 
-.. list-table:: Static IR drop, sign-off 3 on the layout of 1a28a54
+.. list-table:: Static IR drop, sign-off 4 on the layout of fdf5218
    :header-rows: 1
 
    * - Rail
@@ -573,13 +609,13 @@ three rails. Grey areas hold no cell of that rail, such as the SRAMs and, for VD
 PD_LANE. The cross marks the worst pin.
 
 .. image:: ir_VDD.png
-   :alt: static IR drop map of VDD, sign-off 3: worst 11.79 mV at the west end of the PD_LANE boundary
+   :alt: static IR drop map of VDD, sign-off 4: worst 11.79 mV at the west end of the PD_LANE boundary
 
 .. image:: ir_VDD_LANE.png
-   :alt: static IR drop map of VDD_LANE, sign-off 3: worst 7.41 mV between the first and second lane
+   :alt: static IR drop map of VDD_LANE, sign-off 4: worst 7.41 mV between the first and second lane
 
 .. image:: ir_VSS.png
-   :alt: static IR drop map of VSS, sign-off 3: worst 7.99 mV in lane 2
+   :alt: static IR drop map of VSS, sign-off 4: worst 7.99 mV in lane 2
 
 The pictures and build/handoff/ir/ir_results.csv are generated by scripts/ir_results.py
 (``make handoff-ir``, and ``make ir-pictures`` for the copies in doc/) from the run's
@@ -608,6 +644,9 @@ results in build/handoff/ir/.
    * - grep_engine.v
      - final netlist, without supply pins
      - build/pnr/7_final.v
+   * - grep_engine_pg.v
+     - final netlist with supply pins, VDD, VDD_LANE and VSS per domain
+     - build/pnr/7_final_pg.v
    * - grep_engine_ss.lib, grep_engine_tt.lib, grep_engine_ff.lib
      - timing views, func mode
      - build/pnr/7_final_{ss,tt,ff}.lib
@@ -615,8 +654,8 @@ results in build/handoff/ir/.
      - parasitics of the final layout
      - build/pnr/7_final.{ss,ff}.spef
    * - sdc/
-     - clocks.sdc, crossings.sdc, func.sdc, lanes_off.sdc, ports.sdc, scan_shift.sdc
-     - constraints/
+     - func.sdc, lanes_off.sdc, scan_shift.sdc, self-contained
+     - constraints/, resolved on the final layout (scripts/handoff_sdc.tcl)
    * - grep_engine.upf
      - power intent
      - upf/grep_engine.upf
@@ -625,10 +664,7 @@ results in build/handoff/ir/.
      - build/pnr/pin_map.csv, flow/bump_map.csv
    * - ir/
      - ir_VDD.png, ir_VDD_LANE.png, ir_VSS.png, ir_results.csv
-     - sign-off 3 (scripts/ir_results.py)
-
-The supply netlist build/pnr/7_final_pg.v is not among the hand-off files, although the
-supply check reads it.
+     - the sign-off run in build/signoff (scripts/ir_results.py)
 
 Checks of the views
 ===================
@@ -660,7 +696,16 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
    * - grep_engine.upf
      - scripts/check_views_physical.py
      - the supply netlist and the DEF
-     - two differences (see `Supplies and domains`_), open
+     - agrees: every PD_LANE cell under a PD_LANE element, every clamp a listed cell
+   * - sdc/MODE.sdc
+     - a fresh OpenROAD session on grep_engine.v, the kit's Liberty and the SPEF, one
+       corner a session (``make check-views-timing``)
+     - sign-off's worst setup at ss and hold at ff, and its port paths, within 5 ps
+     - see runs/handoff-timing.rst
+   * - grep_engine_{ss,tt,ff}.lib
+     - OpenSTA, linked in a one-instance wrapper
+     - flat port timing at ss and ff
+     - every view loads and links (1,068 pins); input checks within 0.05 ps
    * - pin_map.csv, doc/pin_map.csv
      - scripts/check_views_physical.py
      - the DEF's pins and routing tracks
@@ -674,10 +719,10 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
      - the bump map and the M9 straps
      - agrees: every feed point on a strap of its net under one of its bumps
 
-Not read by these checks: the Liberty, SPEF and SDC files, the netlist without supply
-pins, and the GDS's cells below the top. No router or top-level floorplan has read the
+Not read by these checks: the GDS's cells below the top, and the tt view beyond loading
+it. No router or top-level floorplan has read the
 LEF, and the LEF carries no antenna data. DRC and LVS of the GDS are sign-off's
-(sign-off 3 passed both, with the SRAMs taken as black boxes from their LEF pins, and
+(sign-off 4 passed both, with the SRAMs taken as black boxes from their LEF pins, and
 ASAP7 has no LVS deck: its LVS traced metal and vias to the cells' pins). The UPF has
 not been read by a power-aware tool.
 
