@@ -491,8 +491,8 @@ reference model (model/) on the cases in tests/cases/, in ten runs.
 
 The project's own netlist checks (scripts/) run on the final netlist: a scan shift
 through every chain, a four-state reset check of the control outputs, the isolation
-simulation through an off-on cycle with the PD_LANE cells forced unknown, and BIST of
-every macro.
+simulation through an off-on cycle with every PD_LANE cell's outputs and state unknown
+while the rail is off, and BIST of every macro.
 
 Mutants that no legal stimulus shows
 ------------------------------------

@@ -14,12 +14,13 @@ four-state simulator with two threads unless stated otherwise.
 Cause
 =====
 
-The simulation had not finished after 45 minutes at 10.6 GB on this netlist, and again
-had given no verdict when it was stopped after 19 minutes 56 seconds at 11.3 GB with
-four threads. The domain is 76,014 cells (18,612 flops, 1,152 clock gates and three
-history SRAMs among them), and the generated include held 76,221 ``force`` and as many
-``release`` statements, one for each output port of each cell. Benches cut down from the
-same bench, with a progress line every 250 cycles, show where the time goes.
+The simulation had not finished after 45 minutes at 10.6 GB on this netlist. Run again
+for this record, it had no verdict when it was stopped after about 75 minutes with two
+threads (10.5 GB), nor after 19 minutes 56 seconds with four (11.3 GB), when it was stopped. The domain is
+76,014 cells (18,612 flops, 1,152 clock gates and three history SRAMs among them), and
+the generated include held 76,221 ``force`` and as many ``release`` statements, one for
+each output port of each cell. Benches cut down from the same bench, with a progress
+line every 250 cycles, show where the time goes.
 
 .. list-table:: Four threads, final netlist, same traffic (6,750 cycles)
    :header-rows: 1
@@ -82,11 +83,11 @@ Results
      - Forces (before)
      - Switched cells
    * - wall time, two threads
-     - no verdict, stopped after about 74 minutes
-     - 53.6 s (verdict CHECK PASS)
+     - no verdict, stopped after about 75 minutes
+     - 59.1 s (53.6 s in an earlier run), CHECK PASS
    * - peak memory, two threads
-     - 9.4 GB when stopped
-     - 3.57 GB
+     - 10.5 GB
+     - 3.96 GB (3.57 GB)
    * - wall time and memory, four threads
      - stopped at 19 min 56 s, 11.3 GB
      - 1 min 7 s, 4.74 GB
@@ -114,7 +115,7 @@ Without the always-on comparison the switched run takes 44 seconds, so the compa
 
 The RTL run (``make check-isolation-rtl``) passes in 0.8 seconds. The bad input (the
 isolation line of ``make check-bad``, no DEF group and lane 0's clamps added to the
-domain) fails in 36.5 seconds, as it must::
+domain) fails in 35 seconds, as it must::
 
   CHECK FAIL: always-on flop u_merger.g_lane[0].u_buffer.storage[0][0]$_DFFE_PP_ unknown at 3626.0 ns
   CHECK FAIL: 320 faults by 3626.0 ns, run stopped
