@@ -99,3 +99,13 @@ sign-off run exists for that layout, else from the flow's own reports (marked fl
      - 0
      - 52.59%, 51,760 um2 die
      - runs/signoff-4.rst
+   * - release 1.0
+     - ab9e1bd
+     - ``make signoff`` from a clean checkout, ``--release``: SIGNOFF PASS
+     - +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 52.59%, 51,760 um2 die
+     - runs/release-1.0.rst
