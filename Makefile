@@ -52,7 +52,7 @@ gds: $(FINAL_GDS)
 # hand-off views
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-SPEF_CORNERS := ss ff
+SPEF_CORNERS := $(FINAL_SPEF_CORNERS)
 VIEW_SDC := constraints/func.sdc
 FINAL_LEF := $(LAYOUT_DIR)/7_final.lef
 FINAL_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(LAYOUT_DIR)/7_final.$(corner).spef)
@@ -289,9 +289,10 @@ define step_summary
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Every level to GDS and the hand-off views, then sign-off at the release bars
-# and the own scripts that it does not cover, the IR results and the checks of
-# the physical hand-off views among them. Only SIGNOFF PASS passes, and with --release
+# Every level to GDS and the hand-off views, then sign-off at the release bars,
+# the IR results, the hand-off SDC and timing views against sign-off's slack,
+# and the own scripts that sign-off does not cover, the checks of the physical
+# hand-off views among them. Only SIGNOFF PASS passes, and with --release
 # an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
 SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical
@@ -305,8 +306,9 @@ signoff:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),views,build,$(MAKE) --no-print-directory views)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),ir,signoff,$(MAKE) --no-print-directory handoff-ir)
+	$(call run_step,$(SIGNOFF_STEPS_DIR),views-timing,views signoff,$(MAKE) --no-print-directory check-views-timing)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
-	$(call step_summary,$(SIGNOFF_STEPS_DIR),build views signoff ir $(SIGNOFF_CHECKS))
+	$(call step_summary,$(SIGNOFF_STEPS_DIR),build views signoff ir views-timing $(SIGNOFF_CHECKS))
 
 signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)

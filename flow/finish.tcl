@@ -19,15 +19,11 @@ write_def $layout_dir/7_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $layout_dir/7_final.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP*} $layout_dir/7_final_pg.v
 
-# The kit has one set of extraction rules, so both corners' files hold the
-# same extraction; the corners differ in their libraries.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss ff} {
-  write_spef $layout_dir/7_final.$corner.spef
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $layout_dir/7_final.$corner.spef
-}
+# The router's own extraction serves this stage's reports only. The hand-off
+# parasitics are extracted from the final DEF by flow/extract.tcl, since this
+# extraction guesses the metal layers' resistance where the kit's LEF gives
+# none, and timed setup up to 45 ps below the kit's extraction rules.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 report_tns -max
 report_tns -min

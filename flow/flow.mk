@@ -89,14 +89,32 @@ $(LAYOUT_DIR)/6_eco.inputs: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(layout_comm
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.inputs
 	$(call layout_stage,eco)
 
-# fill, final database, netlists and parasitics
-FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v .ss.spef .ff.spef)
+# fill, final database and netlists
+FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v)
 
 $(LAYOUT_DIR)/7_final.inputs: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(layout_common) FORCE
 	$(call content_stamp,$(layout_version))
 
 $(FINAL_OUTPUTS) &: $(LAYOUT_DIR)/7_final.inputs
 	$(call layout_stage,finish)
+
+# Parasitics of the final layout, from its DEF and the kit's extraction rules,
+# in OpenROAD (see tools/README.rst); one extraction serves both corners.
+FINAL_SPEF_CORNERS := ss ff
+extract_version = $(eval extract_version := $(shell $(OPENROAD) -version 2>&1 | head -n 1))$(extract_version)
+
+$(LAYOUT_DIR)/7_final.spef.inputs: $(LAYOUT_DIR)/7_final.def flow/extract.tcl FORCE
+	$(call content_stamp,$(extract_version) $(FINAL_SPEF_CORNERS))
+
+$(foreach corner,$(FINAL_SPEF_CORNERS),$(LAYOUT_DIR)/7_final.$(corner).spef) &: $(LAYOUT_DIR)/7_final.spef.inputs
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: extraction"
+	@start=$$(date +%s); \
+	if ! EXTRACT_DEF=$(LAYOUT_DIR)/7_final.def \
+	  EXTRACT_SPEFS='$(foreach corner,$(FINAL_SPEF_CORNERS),$(LAYOUT_DIR)/7_final.$(corner).spef)' \
+	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit flow/extract.tcl > $(LAYOUT_DIR)/logs/extract.log 2>&1; then \
+	  tail -n 30 $(LAYOUT_DIR)/logs/extract.log; exit 1; fi; \
+	echo "extract $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/logs/times.txt
 
 # DEF and Verilog of any other stage, exported from its database
 $(LAYOUT_DIR)/%.export.inputs: $(LAYOUT_DIR)/%.odb FORCE
