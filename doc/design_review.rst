@@ -7,7 +7,7 @@ were given only the requirements and the plan. Each finding is a concrete case w
 through the plan. Severity S is serious and m minor. The last column names the bench
 run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the finding.
 A second reading of the plan added D1 to D3, and a review of the signed-off layout
-added L1 to L6.
+added L1 to L7.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,13 @@ added L1 to L6.
      - The clock gates are PD_LANE elements, and the isolation strategy lists every AND2
        that repair may pick.
      - hand-off check of the supply netlist against the UPF (``make check-views-physical``)
+   * - L7
+     - m
+     - The hand-off SPEF was the router's own extraction, which guesses the metal
+       layers' resistance where the kit's LEF gives none. Timed with it, the hand-off
+       constraints gave setup up to 45 ps (scan_shift, ``scan_en`` tree) below
+       sign-off: no miss was hidden, but a top budgeting against it would lose that margin.
+     - The SPEF is extracted from the final DEF with the kit's rules and via
+       resistances (flow/extract.tcl); the hand-off timing check is a step of ``make
+       signoff``.
+     - ``make check-views-timing`` in the release run (runs/handoff-timing.rst)

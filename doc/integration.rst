@@ -512,8 +512,10 @@ arc of the view.
      - grep_engine_ff.lib, 0.77 V, 0 C
      - grep_engine.ff.spef
 
-The kit has one set of extraction rules, so the ss and ff SPEF files are identical, byte
-for byte, and the corners differ only in their cell libraries. The timing model writer
+The SPEF files are extracted from the final DEF with the kit's LEF, the kit's extraction
+rules and the platform's via resistances (flow/extract.tcl), as sign-off extracts the
+layout. The kit has one set of extraction rules, so the ss and ff SPEF files are
+identical, byte for byte, and the corners differ only in their cell libraries. The timing model writer
 leaves out path exceptions given with ``-through`` or ``-to`` (it warns so in each
 session), so a view can be tighter than the block. Only the func mode has a Liberty
 view.
@@ -540,24 +542,27 @@ late arrival for ``-max`` and the fast corner's early arrival for ``-min``.
      - pclk, ss late (-max)
      - pclk, ff early (-min)
    * - func, scan_shift
-     - 396.07
-     - 203.74
-     - 96.41
-     - 44.60
+     - 402.55
+     - 210.64
+     - 96.97
+     - 45.54
    * - lanes_off
-     - 393.59
-     - 204.63
-     - 96.41
-     - 44.60
+     - 403.56
+     - 211.78
+     - 96.97
+     - 45.54
 
-The files are therefore exact for setup at ss and hold at ff. At other corners the port
-delays are off by the difference in clock arrival, and hold at ss reads pessimistic at
-the inputs (down to -81.8 ps on ``scan_in[1]`` in func), which is not a real miss.
+The files are therefore exact for setup at ss and hold at ff: read on the hand-off
+netlist and SPEF they give sign-off's worst setup at SS and hold at FF in every mode,
+within 0.05 ps (release run, runs/handoff-timing.rst). At other corners the port delays
+are off by the difference in clock arrival, and hold at ss reads pessimistic at the
+inputs (down to -82.3 ps on ``scan_in[1]`` in func, -101.2 ps in scan_shift), which is
+not a real miss.
 
 The Liberty views must be timed with propagated clocks. With ideal clocks the timer
-subtracts the view's internal clock-tree delay (279 ps early and 379 ps late at ss) from
-every arc. The views have no port drivers. Their input checks match flat timing within
-0.05 ps, and their clock-to-output arcs are up to 28 ps optimistic at 10 fF, because the
+subtracts the view's internal clock-tree delay (about 286 ps early and 384 ps late at
+ss) from every arc. The views have no port drivers. Their input checks match flat timing
+within 0.05 ps, and their clock-to-output arcs are up to 29 ps optimistic at 10 fF, because the
 view's load axis (0.78, 23 and 46 fF) has no point at 10 fF. runs/handoff-timing.rst
 records both comparisons.
 
@@ -652,7 +657,7 @@ results in build/handoff/ir/.
      - build/pnr/7_final_{ss,tt,ff}.lib
    * - grep_engine.ss.spef, grep_engine.ff.spef
      - parasitics of the final layout
-     - build/pnr/7_final.{ss,ff}.spef
+     - build/pnr/7_final.{ss,ff}.spef (flow/extract.tcl)
    * - sdc/
      - func.sdc, lanes_off.sdc, scan_shift.sdc, self-contained
      - constraints/, resolved on the final layout (scripts/handoff_sdc.tcl)
@@ -701,7 +706,7 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
      - a fresh OpenROAD session on grep_engine.v, the kit's Liberty and the SPEF, one
        corner a session (``make check-views-timing``)
      - sign-off's worst setup at ss and hold at ff, and its port paths, within 5 ps
-     - see runs/handoff-timing.rst
+     - equal within 0.05 ps in all three modes, 44 port paths (runs/handoff-timing.rst)
    * - grep_engine_{ss,tt,ff}.lib
      - OpenSTA, linked in a one-instance wrapper
      - flat port timing at ss and ff

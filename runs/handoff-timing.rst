@@ -2,12 +2,15 @@
 Hand-off timing: SDC and timing views
 =====================================
 
-The checks below ran with ``make check-views-timing`` and ``make check-views-timing-bad``
-on the build of release 1.0 (commit ab9e1bd, runs/release-1.0.rst), right after its
-``make signoff``, against that run's sign-off report. The hand-off SDC files were
-written by scripts/handoff_sdc.tcl and scripts/handoff_sdc_merge.py in the run's ``make
-views``. The check confirmed that sign-off read the same final DEF and the same mode
-constraints. The target took 6 minutes 29 seconds.
+The checks below ran as the views-timing step of ``make signoff`` (``make
+check-views-timing``) in the release run of release 1.0 (commit 387fed1,
+runs/release-1.0.rst), after that run's sign-off, against its sign-off report. The
+hand-off SDC files were written by scripts/handoff_sdc.tcl and
+scripts/handoff_sdc_merge.py in the run's ``make views``, and the SPEF files by
+flow/extract.tcl. The check confirmed that sign-off read the same final DEF and the same
+mode constraints. The step took 560 seconds. ``make check-views-timing-bad`` ran on a
+development build of the same final DEF (same checksum) against the sign-off report of
+the earlier release run of ab9e1bd.
 
 Each mode's constraints were read in openroad 26Q2, one corner a session, on the final
 netlist, the kit's Liberty of the corner, the two SRAM views and the corner's SPEF, with
@@ -25,24 +28,25 @@ files hold no source, proc, variable or absolute path.
      - pclk, ss late (-max)
      - pclk, ff early (-min)
    * - func, scan_shift
-     - 396.07
-     - 203.74
-     - 96.41
-     - 44.60
+     - 402.55
+     - 210.64
+     - 96.97
+     - 45.54
    * - lanes_off
-     - 393.59
-     - 204.63
-     - 96.41
-     - 44.60
+     - 403.56
+     - 211.78
+     - 96.97
+     - 45.54
 
 Slack against sign-off
 ======================
 
 Each hand-off SDC was read in a fresh session on the hand-off netlist and SPEF, and its
 worst setup at SS and hold at FF compared with sign-off's figures; every path from or to
-a port in sign-off's reports of those corners was timed again. Sign-off figures are the release run's.
+a port in sign-off's reports of those corners (44 paths over the three modes) was timed
+again. The bound is 5 ps.
 
-.. list-table:: Fresh session on the hand-off netlist and SPEF (ps)
+.. list-table:: Fresh session on the hand-off netlist and SPEF, release run (ps)
    :header-rows: 1
 
    * - Mode
@@ -53,88 +57,74 @@ a port in sign-off's reports of those corners was timed again. Sign-off figures 
      - Sign-off
      - Difference
    * - func
-     - 18.17
      - 22.39
-     - -4.22
-     - 7.99
+     - 22.39
+     - +0.00
      - 7.59
-     - +0.40
+     - 7.59
+     - -0.00
    * - lanes_off
-     - 49.14
      - 56.54
-     - -7.40
-     - 7.99
+     - 56.54
+     - -0.00
      - 7.59
-     - +0.40
+     - 7.59
+     - -0.00
    * - scan_shift
-     - 3,727.32
-     - 3,772.2
-     - -44.9
-     - 7.99
-     - 7.6
-     - +0.4
+     - 3,772.21
+     - 3,772.20
+     - +0.01
+     - 7.59
+     - 7.59
+     - -0.00
 
-The port paths of the func and lanes_off reports came within 4 ps (worst ``prdata[0]``
-at SS, -3.94 ps; ``paddr`` hold paths at FF within 0.5 ps). The check fails on lanes_off
-setup (-7.40 ps) and on scan_shift setup (-44.88 ps, the ``scan_en`` paths), both on the
-pessimistic side, so ``make check-views-timing`` ends with 2 of 4 comparisons failed::
+The 44 port paths came within 0.05 ps of sign-off's reports, which give 0.1 ps. Step
+lines::
+
+  pass  func setup SS: 22.39 ps, sign-off 22.39 ps, +0.00 ps
+  pass  lanes_off setup SS: 56.54 ps, sign-off 56.54 ps, -0.00 ps
+  pass  scan_shift setup SS: 3772.21 ps, sign-off 3772.20 ps, +0.01 ps
+  pass  scan_shift SS max scan_en -> clockgate$_4: 5788.63 ps, sign-off 5788.60 ps, +0.03 ps
+  pass  func FF min paddr[8] -> u_regs.u_bridge.req_addr[8]$_DFFE_PP_: 7.59 ps, sign-off 7.60 ps, -0.01 ps
+  hand-off SDC func: 16 passed, 0 failed
+  hand-off SDC lanes_off: 16 passed, 0 failed
+  hand-off SDC scan_shift: 24 passed, 0 failed
+  timing views: 24 passed, 0 failed
+
+Report lines, func at FF, fresh session::
+
+  Startpoint: paddr[8] (input port clocked by pclk)
+                  45.54   45.54 v input external delay
+                          74.58   data arrival time
+                  52.75   52.75   clock network delay (propagated)
+                           7.59   slack (MET)
+
+Hold at SS and setup at FF are not comparable, and are not judged: there the port delays
+carry the other corner's arrival. The fresh sessions gave hold at SS of -82.29 ps (func,
+sign-off +27.36 ps), -74.20 ps (lanes_off, +27.59 ps) and -101.15 ps (scan_shift,
++19.83 ps), on port inputs whose minimum delay holds the fast corner's early arrival
+(clk in func: 210.64 ps at FF against 339.96 ps at SS), and setup at FF of 159.24 ps (func, sign-off
+319.02 ps). An integrator who times this block at SS for hold, or at FF for setup, must
+shift the port delays by the difference of the arrivals (doc/integration.rst, section
+Timing views and corners).
+
+Before: the router's extraction
+===============================
+
+The earlier release run of commit ab9e1bd handed off the router's own extraction, which
+guesses the metal layers' resistance where the kit's LEF gives none (tools/README.rst).
+Timed with it, the same check gave setup 4.22 ps (func), 7.40 ps (lanes_off) and
+44.88 ps (scan_shift, the ``scan_en`` enable tree, 2,128 ps against sign-off's 2,082 ps)
+below sign-off, and failed 2 of 4 comparisons::
 
   FAIL  lanes_off setup SS: 49.14 ps, sign-off 56.54 ps, -7.40 ps
   FAIL  scan_shift setup SS: 3727.32 ps, sign-off 3772.20 ps, -44.88 ps
   check-views-timing: 2 of 4 comparisons failed
 
-This stays open. Closing it needs the flow's final extraction to match sign-off's, which
-was not tried in this release.
-
-The differences come from the parasitics, not from the constraints. The hand-off SPEF is
-the flow's own extraction, and sign-off extracts the layout again. On the same worst
-lanes_off path (``u_merger.hit_count[2]`` to ``hit_count[31]``) the hand-off SPEF gives
-a launch clock 8 ps earlier and a data path 8 ps longer; the first clock net
-(``clknet_0_clk``) has 16.9 fF there against 18.7 fF in sign-off's SPEF, and scan_en's
-enable tree takes 2,128 ps against 2,082 ps. Read on sign-off's own database and
-parasitics (those of sign-off 3, on the same layout, read once by hand), the same hand-off
-SDC gives sign-off's slack:
-
-.. list-table:: Hand-off SDC on sign-off's database and SPEF (ps)
-   :header-rows: 1
-
-   * - Mode
-     - Setup SS
-     - Sign-off
-     - Hold FF
-     - Sign-off
-   * - func
-     - 22.39
-     - 22.39
-     - 6.65
-     - 7.59
-   * - lanes_off
-     - 56.54
-     - 56.54
-     - 6.65
-     - 7.59
-   * - scan_shift
-     - 3,773.17
-     - 3,772.2
-     - 6.65
-     - 7.6
-
-The remaining 1 ps is the reference arrival, which the generator took from the hand-off
-SPEF (pclk at FF: 44.60 ps against 45.5 ps in sign-off's report).
-
-Report lines, func at FF, fresh session::
-
-  Startpoint: paddr[4] (input port clocked by pclk)
-                    44.60   44.60 v input external delay
-                          75.01   data arrival time
-                  52.78   52.78   clock network delay (propagated)
-                           7.99   slack (MET)
-
-Hold at SS and setup at FF are not comparable: there the port delays carry the other
-corner's arrival. The fresh sessions gave -81.79 ps of hold at SS in func (sign-off
-+27.36 ps), on port inputs whose minimum delay holds the fast corner's arrival, and
-156.89 ps of setup at FF (sign-off 319.02 ps). The worst hold path at SS starts at
-``scan_in[1]``.
+Since commit 387fed1 the SPEF files are extracted from the final DEF by flow/extract.tcl,
+with the kit's LEF, extraction rules and via resistances. On the final DEF of ab9e1bd
+(the same layout) that SPEF differed from the one that sign-off extracted only in its
+header (date and hierarchy divider).
 
 Timing views
 ============
@@ -146,7 +136,7 @@ linked (1,068 pins). The views are written without port drivers, so the flat des
 timed with the func hand-off SDC less its ``set_driving_cell`` line, and in both the
 ports below had a zero external delay.
 
-.. list-table:: Slack at the ports, view against flat (ps)
+.. list-table:: Slack at the ports, view against flat, release run (ps)
    :header-rows: 1
 
    * - Port, check
@@ -156,58 +146,60 @@ ports below had a zero external delay.
      - ff flat
      - tt view
    * - din_tdata[0] setup
-     - 1,088.59
-     - 1,088.60
-     - 1,071.93
-     - 1,071.89
-     - 1,080.43
+     - 1,099.89
+     - 1,099.86
+     - 1,080.41
+     - 1,080.36
+     - 1,090.06
    * - din_tdata[0] hold
-     - -227.89
-     - -227.93
-     - -165.47
-     - -165.43
-     - -186.26
+     - -240.77
+     - -240.76
+     - -174.57
+     - -174.52
+     - -196.53
    * - paddr[0] setup
-     - 9,670.01
-     - 9,670.00
-     - 9,691.75
-     - 9,691.75
-     - 9,684.31
+     - 9,672.13
+     - 9,672.13
+     - 9,692.46
+     - 9,692.46
+     - 9,685.41
    * - hit_tdata[0] max
-     - 393.84
-     - 365.36
-     - 653.83
-     - 638.38
-     - 560.12
+     - 390.64
+     - 362.06
+     - 649.16
+     - 633.46
+     - 556.19
    * - prdata[0] max
-     - 9,459.39
-     - 9,447.44
-     - 9,577.98
-     - 9,571.95
-     - 9,535.38
+     - 9,463.31
+     - 9,451.56
+     - 9,579.68
+     - 9,573.74
+     - 9,537.93
 
-Input checks agree within 0.05 ps. The clock-to-output arcs are 6 to 28 ps faster than
-the flat design (576 ps against 605 ps for ``hit_tdata[0]`` at SS), because the view's
-tables index the load at 0.78, 23 and 46 fF and the 10 fF load falls between. With
-ideal clocks OpenSTA takes the view's clock tree delay (279 ps at SS) off every arc
-("macro clock tree delay"), so a top must time the views with propagated clocks. The
-check holds views and flat timing to 40 ps.
+Input checks agree within 0.05 ps. The clock-to-output arcs are 6 to 29 ps faster than
+the flat design (ss: 28.58 ps on ``hit_tdata[0]``), because the view's tables index the
+load at 0.78, 23 and 46 fF and the 10 fF load falls between. With ideal clocks OpenSTA
+takes the view's clock tree delay off every arc ("macro clock tree delay"), so a top
+must time the views with propagated clocks. The check holds views and flat timing to
+40 ps.
 
 Faulty inputs
 =============
 
-``make check-views-timing-bad`` gave::
+``make check-views-timing-bad`` (development build of the same final DEF) gave::
 
   the SDC check refused tests/bad/apb_hold_early.awk, as it must:
-  FAIL  lanes_off hold FF: -42.01 ps, sign-off 7.59 ps, -49.60 ps
+  FAIL  lanes_off hold FF: -42.41 ps, sign-off 7.59 ps, -50.00 ps
   the view check refused tests/bad/view_without_hit_arcs.awk, as it must:
   FAIL  ss view hit_tdata[0] max: no arc
 
 Open
 ====
 
-- ``make check-views-timing`` fails until the hand-off SPEF matches sign-off's
-  extraction to within 5 ps on lanes_off setup, and until build/signoff/grep_engine holds
-  a sign-off run of the current scan_shift constraints.
+- The hand-off SDC is one file per mode; it gives sign-off's slack for setup at SS and
+  hold at FF only (above).
+- The view's clock-to-output arcs are up to 29 ps faster than the flat design at a
+  10 fF load, inside the check's 40 ps bound; a top that times against the views has
+  that much less margin on the hit and APB read outputs than it sees.
 - The typical view has no flat timing to compare with, since no TT parasitics are
   written; it was only loaded and read.

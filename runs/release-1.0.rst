@@ -2,27 +2,29 @@
 Release 1.0: sign-off
 =====================
 
-Release 1.0 is commit ab9e1bd. A fresh clone of that commit, with build/ a link to an
+Release 1.0 is commit 387fed1. A fresh clone of that commit, with build/ a link to an
 empty folder, ran ``make signoff``, which built every level to GDS and the hand-off views,
-ran ``signoff run signoff/grep_engine.toml --release``, wrote the IR results and ran the
-project's own checks. Every step passed, and the whole command took 44 minutes 27
-seconds of wall time, 35 minutes of it in sign-off. signoff/pending had no rows.
+ran ``signoff run signoff/grep_engine.toml --release``, wrote the IR results, checked the
+hand-off SDC and timing views against sign-off's slack and ran the project's own checks.
+Every step passed, and the whole command took 72 minutes 26 seconds of wall time, 47
+minutes of it in sign-off. signoff/pending had no rows.
 
 Step lines::
 
-  build                passed    169 s
-  views                passed    335 s
-  signoff              passed   2098 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  ir                   passed      5 s
+  build                passed    231 s
+  views                passed    690 s
+  signoff              passed   2799 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  ir                   passed      5 s  ir_results: VSS        7.99 mV  1.14 % (limit 2.4 %) at (133.326, 139.320) g_lane[2].u_lane/clkbuf_0
+  views-timing         passed    560 s  timing views: 24 passed, 0 failed
   xprop                passed      2 s  xprop-netlist: PASS
-  scan                 passed      3 s  scan: PASS
+  scan                 passed      4 s  scan: PASS
   bist                 passed      4 s  bist: PASS
   utilization          passed      8 s  utilization: PASS
   vt                   passed      8 s  vt share: PASS
   final-floorplan      passed      4 s  check_floorplan: all checks passed
-  views-physical       passed     14 s  views-physical: 7 passed, 0 failed
-  isolation            passed     60 s  isolation: PASS
-  12 passed, 0 failed
+  views-physical       passed     15 s  views-physical: 7 passed, 0 failed
+  isolation            passed     61 s  isolation: PASS
+  13 passed, 0 failed
 
 Sign-off report lines::
 
@@ -37,7 +39,9 @@ Sign-off report lines::
 The run's report gives verdict PASS with the release bars applied. The record check
 compared the run's main figures with runs/signoff.csv from sign-off 4 and found all 18
 within 2%. The layout is the one of sign-off 3 and sign-off 4 (the final DEF has the same
-checksum), and every figure equals sign-off 4's.
+checksum, 62893f23), and every sign-off figure equals sign-off 4's. Sign-off's timing
+audit of scan_shift at SS, on one thread, took about 33 minutes of the 47 and set the
+step's length.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +65,7 @@ checksum), and every figure equals sign-off 4's.
    * - mutants caught
      - 26 of 30, 20 of 20
    * - isolation simulation of the final netlist
-     - CHECK PASS in 60 s
+     - CHECK PASS in 61 s
    * - scan chains
      - 6,204, 6,204, 6,204, 2,317, 2,318 and 88 flops
 
@@ -77,18 +81,31 @@ Hand-off files written by the run's ``make views`` into build/handoff/, with the
    * - grep_engine.v, grep_engine_pg.v
      - 19 MB, 23 MB
    * - grep_engine.lef
-     - 164 KB
+     - 161 KB
    * - grep_engine_ss.lib, grep_engine_tt.lib, grep_engine_ff.lib
      - 2.9 MB, 2.9 MB, 2.8 MB
    * - grep_engine.ss.spef, grep_engine.ff.spef
-     - 141 MB each
+     - 184 MB each
    * - sdc/func.sdc, sdc/lanes_off.sdc, sdc/scan_shift.sdc
-     - 7.1 KB, 7.5 KB, 7.4 KB
+     - 7.0 KB, 7.3 KB, 7.3 KB
    * - grep_engine.upf, pin_map.csv, bump_map.csv
      - 2.2 KB, 44 KB, 0.6 KB
    * - ir/ (three drop maps and ir_results.csv)
      - 124 KB
 
-Not part of ``make signoff``: the timing checks of the hand-off views
-(``make check-views-timing``), which ran afterwards on the same build and are recorded in
-runs/handoff-timing.rst, and the bad-input runs of each own check.
+The views-timing step read each hand-off SDC in a fresh session on the hand-off netlist
+and SPEF and gave sign-off's worst setup at SS and hold at FF in every mode within
+0.05 ps (runs/handoff-timing.rst). Not part of ``make signoff``: the bad-input runs of
+each own check.
+
+Earlier release run
+===================
+
+``make signoff`` from a fresh clone of commit ab9e1bd passed its 12 steps in 44 minutes
+27 seconds (SIGNOFF PASS, same layout and sign-off figures). Its hand-off SPEF was the
+router's own extraction, with which ``make check-views-timing``, run afterwards, failed
+2 of 4 comparisons (lanes_off setup 7.40 ps and scan_shift setup 44.88 ps below
+sign-off). That commit is therefore not the release. Commit 387fed1 extracts the SPEF
+with the kit's rules (flow/extract.tcl) and puts the check into ``make signoff``. The views
+step took 690 s against 335 s in the earlier run; the extraction is 85 s of the
+difference, and the rest was not broken down.

@@ -99,13 +99,25 @@ sign-off run exists for that layout, else from the flow's own reports (marked fl
      - 0
      - 52.59%, 51,760 um2 die
      - runs/signoff-4.rst
-   * - release 1.0
+   * - release run, superseded
      - ab9e1bd
-     - ``make signoff`` from a clean checkout, ``--release``: SIGNOFF PASS
+     - ``make signoff`` from a clean checkout, ``--release``: SIGNOFF PASS; hand-off
+       timing check failed 2 of 4 afterwards (router's SPEF)
      - +22.4
      - 0
      - +7.6
      - 0
      - 0
      - 52.59%, 51,760 um2 die
-     - runs/release-1.0.rst
+     - runs/release-1.0.rst, section Earlier release run
+   * - release 1.0
+     - 387fed1
+     - ``make signoff`` from a clean checkout, ``--release``: SIGNOFF PASS, 13 of 13
+       steps, hand-off timing within 0.05 ps of sign-off
+     - +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 52.59%, 51,760 um2 die
+     - runs/release-1.0.rst, runs/handoff-timing.rst
