@@ -137,13 +137,14 @@ views: $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file))) $(HANDOFF_S
 # hold at ff, and every port path in sign-off's reports of those corners,
 # must come within 5 ps of the sign-off run in HANDOFF_SIGNOFF, which must
 # have read this layout and this mode's constraints. Each Liberty view is
-# linked in a one-instance wrapper, and its port timing is held to the flat
-# design's, timed without port drivers since the views are written so.
+# linked in a one-instance wrapper under the func constraints' global derates,
+# as a top times it, and its port timing is held to the flat design's within
+# 5 ps, timed without port drivers since the views are written so.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_CHECK := $(BUILD)/handoff-check
 CLEAN_DIRS += $(HANDOFF_CHECK)
 HANDOFF_PORTS := din_tdata[0] clk paddr[0] pclk hit_tdata[0] clk prdata[0] pclk
-HANDOFF_VIEW_TOLERANCE := 40
+HANDOFF_VIEW_TOLERANCE := 5
 STA ?= sta
 
 signoff_report = $(HANDOFF_SIGNOFF)/timing/$(1)/$(if $(filter ss,$(2)),SS/setup,FF/hold).rpt
@@ -177,9 +178,10 @@ $(HANDOFF_CHECK)/ports.%.log: $(HANDOFF_CHECK)/ports.%.inputs
 	$(call handoff_timing,$(HANDOFF_CHECK)/ports.sdc,$*,$(HANDOFF_CHECK)/ports.$*,$@,CHECK_PORT_TIMING='$(HANDOFF_PORTS)')
 
 # one view a session, in plain OpenSTA
-$(HANDOFF_CHECK)/view_%.log: $(LAYOUT_DIR)/7_final_%.lib $(FINAL_NETLIST) scripts/handoff_liberty.tcl
+$(HANDOFF_CHECK)/view_%.log: $(LAYOUT_DIR)/7_final_%.lib $(FINAL_NETLIST) scripts/handoff_liberty.tcl $(HANDOFF)/sdc/func.sdc
 	@mkdir -p $(HANDOFF_CHECK)/view_$*
 	CHECK_LIB=$< CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_CHECK)/view_$* CHECK_PORT_TIMING='$(HANDOFF_PORTS)' \
+	  CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.sdc \
 	  $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -n 20 $@.run; exit 1; }
 
 compare_sdc = python3 scripts/handoff_compare.py sdc --mode $(1) --signoff $(HANDOFF_SIGNOFF) --layout-key $(FINAL_DEF)
@@ -195,15 +197,16 @@ check-views-timing: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(mode).ss.
 	$(compare_views) $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).log) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "check-views-timing: $$failed of $(words $(HANDOFF_MODES) views) comparisons failed"; exit 1; fi
 
-# The same checks on two faulty inputs, which they must refuse: lanes_off's
-# constraints with the apb inputs arriving 50 ps early, and the slow view
-# without the arcs of hit_tdata[0].
+# The same checks on three faulty inputs, which they must refuse: lanes_off's
+# constraints with the apb inputs arriving 50 ps early, the slow view without
+# the arcs of hit_tdata[0], and the slow view timed with unit derates.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 
 check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.lib $(FINAL_NETLIST) $(FINAL_SPEFS) \
-  scripts/handoff_timing.tcl scripts/handoff_liberty.tcl scripts/handoff_compare.py \
-  tests/bad/apb_hold_early.awk tests/bad/view_without_hit_arcs.awk $(HANDOFF_CHECK)/ports.ss.log $(HANDOFF_CHECK)/ports.ff.log
-	@mkdir -p $(HANDOFF_BAD)/view
+  scripts/handoff_timing.tcl scripts/handoff_liberty.tcl scripts/handoff_compare.py $(HANDOFF)/sdc/func.sdc \
+  tests/bad/apb_hold_early.awk tests/bad/view_without_hit_arcs.awk tests/bad/view_derates_unity.awk \
+  $(HANDOFF_CHECK)/ports.ss.log $(HANDOFF_CHECK)/ports.ff.log
+	@mkdir -p $(HANDOFF_BAD)/view $(HANDOFF_BAD)/derate
 	awk -f tests/bad/apb_hold_early.awk $(HANDOFF)/sdc/lanes_off.sdc > $(HANDOFF_BAD)/lanes_off.sdc
 	@! cmp -s $(HANDOFF)/sdc/lanes_off.sdc $(HANDOFF_BAD)/lanes_off.sdc || { echo "apb_hold_early.awk changed nothing"; exit 1; }
 	$(call handoff_timing,$(HANDOFF_BAD)/lanes_off.sdc,ff,$(HANDOFF_BAD),$(HANDOFF_BAD)/lanes_off.ff.log,\
@@ -217,7 +220,7 @@ check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.li
 	fi
 	awk -f tests/bad/view_without_hit_arcs.awk $(LAYOUT_DIR)/7_final_ss.lib > $(HANDOFF_BAD)/view/7_final_ss.lib
 	CHECK_LIB=$(HANDOFF_BAD)/view/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/view \
-	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $(HANDOFF_BAD)/view.log 2>&1 \
+	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $(HANDOFF_BAD)/view.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_BAD)/view.log; exit 1; }
 	@if $(compare_views) --view ss=$(HANDOFF_BAD)/view.log > $(HANDOFF_BAD)/view.compare; then \
 	  echo "the view check passed tests/bad/view_without_hit_arcs.awk"; exit 1; \
@@ -225,6 +228,18 @@ check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.li
 	  echo "the view check refused tests/bad/view_without_hit_arcs.awk, as it must:"; grep "^FAIL" $(HANDOFF_BAD)/view.compare; \
 	else \
 	  echo "the view check failed for another reason, see $(HANDOFF_BAD)/view.compare"; exit 1; \
+	fi
+	awk -f tests/bad/view_derates_unity.awk $(HANDOFF)/sdc/func.sdc > $(HANDOFF_BAD)/derate/func.sdc
+	@! cmp -s $(HANDOFF)/sdc/func.sdc $(HANDOFF_BAD)/derate/func.sdc || { echo "view_derates_unity.awk changed nothing"; exit 1; }
+	CHECK_LIB=$(LAYOUT_DIR)/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/derate \
+	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF_BAD)/derate/func.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl \
+	  > $(HANDOFF_BAD)/derate.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/derate.log; exit 1; }
+	@if $(compare_views) --view ss=$(HANDOFF_BAD)/derate.log > $(HANDOFF_BAD)/derate.compare; then \
+	  echo "the view check passed tests/bad/view_derates_unity.awk"; exit 1; \
+	elif grep -q "^FAIL  ss view hit_tdata\[0\] max: " $(HANDOFF_BAD)/derate.compare; then \
+	  echo "the view check refused tests/bad/view_derates_unity.awk, as it must:"; grep "^FAIL" $(HANDOFF_BAD)/derate.compare; \
+	else \
+	  echo "the view check failed for another reason, see $(HANDOFF_BAD)/derate.compare"; exit 1; \
 	fi
 
 .PHONY: check-views-timing check-views-timing-bad

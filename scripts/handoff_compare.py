@@ -180,7 +180,7 @@ def main():
     liberty.add_argument("--flat-slow", required=True)
     liberty.add_argument("--flat-fast", required=True)
     liberty.add_argument("--view", action="append", required=True)
-    liberty.add_argument("--tolerance", type=float, default=40.0)
+    liberty.add_argument("--tolerance", type=float, default=5.0)
 
     options = parser.parse_args()
     if options.command == "sdc":

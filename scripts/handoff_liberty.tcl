@@ -45,6 +45,23 @@ set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 set_load 10 [all_outputs]
 
+# A top times the view under its own derates, and the view's arcs carry none:
+# the global derates of the mode's hand-off constraints are applied here, as
+# the flat design has them.
+set derates 0
+set channel [open $::env(CHECK_DERATE_SDC)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind value]} {
+    set_timing_derate -$side -${kind}_delay $value
+    puts "handoff derate $side $kind $value"
+    incr derates
+  }
+}
+close $channel
+if {$derates == 0} {
+  error "no global set_timing_derate in $::env(CHECK_DERATE_SDC)"
+}
+
 # The view's arcs hold the block's own clock tree delay. With ideal clocks
 # the timer takes that delay off again ("macro clock tree delay"), so the
 # clocks are propagated, as at a top after its tree is built.
