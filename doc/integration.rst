@@ -561,10 +561,11 @@ not a real miss.
 
 The Liberty views must be timed with propagated clocks. With ideal clocks the timer
 subtracts the view's internal clock-tree delay (about 286 ps early and 384 ps late at
-ss) from every arc. The views have no port drivers. Their input checks match flat timing
-within 0.05 ps, and their clock-to-output arcs are up to 29 ps optimistic at 10 fF, because the
-view's load axis (0.78, 23 and 46 fF) has no point at 10 fF. runs/handoff-timing.rst
-records both comparisons.
+ss) from every arc. The views have no port drivers and carry no on-chip-variation
+derate: time them under the hand-off SDC's global derates (5% on cells, early and
+late), as the block itself is timed. So timed, their port timing matches the flat
+design within 0.4 ps at ss and ff; without the derates their clock-to-output arcs read
+up to 29 ps fast. runs/handoff-timing.rst records both comparisons.
 
 IR drop
 =======
@@ -708,9 +709,9 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
      - sign-off's worst setup at ss and hold at ff, and its port paths, within 5 ps
      - equal within 0.05 ps in all three modes, 44 port paths (runs/handoff-timing.rst)
    * - grep_engine_{ss,tt,ff}.lib
-     - OpenSTA, linked in a one-instance wrapper
-     - flat port timing at ss and ff
-     - every view loads and links (1,068 pins); input checks within 0.05 ps
+     - OpenSTA, linked in a one-instance wrapper, under the hand-off derates
+     - flat port timing at ss and ff, within 5 ps
+     - every view loads and links (1,068 pins); every port within 0.4 ps
    * - pin_map.csv, doc/pin_map.csv
      - scripts/check_views_physical.py
      - the DEF's pins and routing tracks
