@@ -3,14 +3,15 @@ Hand-off timing: SDC and timing views
 =====================================
 
 The checks below ran as the views-timing step of ``make signoff`` (``make
-check-views-timing``) in the release run of release 1.0 (commit 387fed1,
+check-views-timing``) in the release run of release 1.0 (commit ed7ee91,
 runs/release-1.0.rst), after that run's sign-off, against its sign-off report. The
 hand-off SDC files were written by scripts/handoff_sdc.tcl and
 scripts/handoff_sdc_merge.py in the run's ``make views``, and the SPEF files by
 flow/extract.tcl. The check confirmed that sign-off read the same final DEF and the same
-mode constraints. The step took 560 seconds. ``make check-views-timing-bad`` ran on a
-development build of the same final DEF (same checksum) against the sign-off report of
-the earlier release run of ab9e1bd.
+mode constraints. The step took 679 seconds. ``make check-views-timing-bad`` ran on a
+development build of the same final DEF (same checksum), with the check of commit
+8f358c3, against the sign-off report of the release run of 387fed1 (same layout, same
+figures).
 
 Each mode's constraints were read in openroad 26Q2, one corner a session, on the final
 netlist, the kit's Liberty of the corner, the two SRAM views and the corner's SPEF, with
@@ -131,10 +132,11 @@ Timing views
 
 Each of build/pnr/7_final_{ss,tt,ff}.lib was read alone in OpenSTA 3.1.0, with a
 one-instance wrapper whose ports the hand-off netlist declares, the clocks, uncertainties
-and 10 fF loads of the func constraints, and propagated clocks. All three loaded and
-linked (1,068 pins). The views are written without port drivers, so the flat design was
-timed with the func hand-off SDC less its ``set_driving_cell`` line, and in both the
-ports below had a zero external delay.
+and 10 fF loads of the func constraints, propagated clocks, and the global derates of the
+func hand-off SDC (0.95 early, 1.05 late, on cells and nets), as a top times the block.
+All three loaded and linked (1,068 pins). The views are written without port drivers, so
+the flat design was timed with the func hand-off SDC less its ``set_driving_cell`` line,
+and in both the ports below had a zero external delay. The bound is 5 ps.
 
 .. list-table:: Slack at the ports, view against flat, release run (ps)
    :header-rows: 1
@@ -164,24 +166,32 @@ ports below had a zero external delay.
      - 9,692.46
      - 9,685.41
    * - hit_tdata[0] max
-     - 390.64
+     - 361.68
      - 362.06
-     - 649.16
+     - 633.12
      - 633.46
-     - 556.19
+     - 535.50
+   * - hit_tdata[0] min
+     - 498.76
+     - 499.07
+     - 280.28
+     - 280.22
+     - 359.82
    * - prdata[0] max
-     - 9,463.31
+     - 9,451.47
      - 9,451.56
-     - 9,579.68
+     - 9,573.67
      - 9,573.74
-     - 9,537.93
+     - 9,529.83
 
-Input checks agree within 0.05 ps. The clock-to-output arcs are 6 to 29 ps faster than
-the flat design (ss: 28.58 ps on ``hit_tdata[0]``), because the view's tables index the
-load at 0.78, 23 and 46 fF and the 10 fF load falls between. With ideal clocks OpenSTA
-takes the view's clock tree delay off every arc ("macro clock tree delay"), so a top
-must time the views with propagated clocks. The check holds views and flat timing to
-40 ps.
+Every port comes within 0.4 ps (worst: ``hit_tdata[0]`` max at ss, -0.38 ps). The views
+carry no derate of their own: without the derates (the check until commit 8f358c3, and
+the faulty input below) the clock-to-output arcs read 6 to 29 ps faster than the flat
+design, 390.64 against 362.06 ps on ``hit_tdata[0]`` at ss: the view's arrival of
+579.36 ps times the 1.05 late derate is 608.3 ps, and the flat arrival is 607.94 ps. That difference had been put down to the view's load axis; the derated
+comparison shows it was the derate. With ideal clocks OpenSTA takes the view's clock
+tree delay off every arc ("macro clock tree delay"), so a top must time the views with
+propagated clocks.
 
 Faulty inputs
 =============
@@ -192,14 +202,18 @@ Faulty inputs
   FAIL  lanes_off hold FF: -42.41 ps, sign-off 7.59 ps, -50.00 ps
   the view check refused tests/bad/view_without_hit_arcs.awk, as it must:
   FAIL  ss view hit_tdata[0] max: no arc
+  the view check refused tests/bad/view_derates_unity.awk, as it must:
+  FAIL  ss view hit_tdata[0] max: 390.64 ps, flat 362.06 ps, +28.58 ps
 
 Open
 ====
 
 - The hand-off SDC is one file per mode; it gives sign-off's slack for setup at SS and
   hold at FF only (above).
-- The view's clock-to-output arcs are up to 29 ps faster than the flat design at a
-  10 fF load, inside the check's 40 ps bound; a top that times against the views has
-  that much less margin on the hit and APB read outputs than it sees.
+- The views carry no derate of their own; a top that times them without the hand-off
+  SDC's derates sees up to 29 ps more margin on the hit and APB read outputs than the
+  block has. None of the four port paths that the check times passes an SRAM, whose
+  delays carry 10% in the block's constraints; ports whose paths do, if any, were not
+  checked.
 - The typical view has no flat timing to compare with, since no TT parasitics are
   written; it was only loaded and read.

@@ -2,28 +2,30 @@
 Release 1.0: sign-off
 =====================
 
-Release 1.0 is commit 387fed1. A fresh clone of that commit, with build/ a link to an
+Release 1.0 is commit ed7ee91. A fresh clone of that commit, with build/ a link to an
 empty folder, ran ``make signoff``, which built every level to GDS and the hand-off views,
 ran ``signoff run signoff/grep_engine.toml --release``, wrote the IR results, checked the
-hand-off SDC and timing views against sign-off's slack and ran the project's own checks.
-Every step passed, and the whole command took 72 minutes 26 seconds of wall time, 47
-minutes of it in sign-off. signoff/pending had no rows.
+hand-off SDC and timing views against sign-off's slack and the flat design, and ran the
+project's own checks. Every step passed, and the whole command took 83 minutes 12
+seconds of wall time, 53 minutes of it in sign-off. signoff/pending had no rows. A CI
+run (.ci/run on another fresh clone of the same commit) shared the machine during the
+first 9 minutes.
 
 Step lines::
 
-  build                passed    231 s
-  views                passed    690 s
-  signoff              passed   2799 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  ir                   passed      5 s  ir_results: VSS        7.99 mV  1.14 % (limit 2.4 %) at (133.326, 139.320) g_lane[2].u_lane/clkbuf_0
-  views-timing         passed    560 s  timing views: 24 passed, 0 failed
+  build                passed    261 s
+  views                passed    778 s
+  signoff              passed   3172 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  ir                   passed      9 s  ir_results: VSS        7.99 mV  1.14 % (limit 2.4 %) at (133.326, 139.320) g_lane[2].u_lane/clkbuf_0
+  views-timing         passed    679 s  timing views: 24 passed, 0 failed
   xprop                passed      2 s  xprop-netlist: PASS
-  scan                 passed      4 s  scan: PASS
-  bist                 passed      4 s  bist: PASS
-  utilization          passed      8 s  utilization: PASS
-  vt                   passed      8 s  vt share: PASS
-  final-floorplan      passed      4 s  check_floorplan: all checks passed
-  views-physical       passed     15 s  views-physical: 7 passed, 0 failed
-  isolation            passed     61 s  isolation: PASS
+  scan                 passed      5 s  scan: PASS
+  bist                 passed      7 s  bist: PASS
+  utilization          passed     10 s  utilization: PASS
+  vt                   passed     10 s  vt share: PASS
+  final-floorplan      passed      5 s  check_floorplan: all checks passed
+  views-physical       passed     21 s  views-physical: 7 passed, 0 failed
+  isolation            passed     93 s  isolation: PASS
   13 passed, 0 failed
 
 Sign-off report lines::
@@ -40,8 +42,8 @@ The run's report gives verdict PASS with the release bars applied. The record ch
 compared the run's main figures with runs/signoff.csv from sign-off 4 and found all 18
 within 2%. The layout is the one of sign-off 3 and sign-off 4 (the final DEF has the same
 checksum, 62893f23), and every sign-off figure equals sign-off 4's. Sign-off's timing
-audit of scan_shift at SS, on one thread, took about 33 minutes of the 47 and set the
-step's length.
+audit of scan_shift at SS, on one thread, took about 38 minutes of the 53 (18:27 to
+19:05 by its files) and set the step's length.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +67,7 @@ step's length.
    * - mutants caught
      - 26 of 30, 20 of 20
    * - isolation simulation of the final netlist
-     - CHECK PASS in 61 s
+     - CHECK PASS in 93 s
    * - scan chains
      - 6,204, 6,204, 6,204, 2,317, 2,318 and 88 flops
 
@@ -95,17 +97,33 @@ Hand-off files written by the run's ``make views`` into build/handoff/, with the
 
 The views-timing step read each hand-off SDC in a fresh session on the hand-off netlist
 and SPEF and gave sign-off's worst setup at SS and hold at FF in every mode within
-0.05 ps (runs/handoff-timing.rst). Not part of ``make signoff``: the bad-input runs of
-each own check.
+0.05 ps, and timed each Liberty view under the hand-off derates within 0.4 ps of the
+flat design (runs/handoff-timing.rst). Not part of ``make signoff``: the bad-input runs
+of each own check.
 
-Earlier release run
-===================
+Earlier release runs
+====================
 
-``make signoff`` from a fresh clone of commit ab9e1bd passed its 12 steps in 44 minutes
-27 seconds (SIGNOFF PASS, same layout and sign-off figures). Its hand-off SPEF was the
-router's own extraction, with which ``make check-views-timing``, run afterwards, failed
-2 of 4 comparisons (lanes_off setup 7.40 ps and scan_shift setup 44.88 ps below
-sign-off). That commit is therefore not the release. Commit 387fed1 extracts the SPEF
-with the kit's rules (flow/extract.tcl) and puts the check into ``make signoff``. The views
-step took 690 s against 335 s in the earlier run; the extraction is 85 s of the
-difference, and the rest was not broken down.
+Two earlier commits passed ``make signoff`` from a fresh clone on the same layout (same
+final DEF, same sign-off figures) and are superseded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Steps, wall time
+     - Why superseded
+   * - ab9e1bd
+     - 12 of 12, 44 minutes 27 seconds
+     - The hand-off SPEF was the router's own extraction. ``make check-views-timing``,
+       then outside ``make signoff`` and run afterwards, failed 2 of 4 comparisons
+       (lanes_off setup 7.40 ps and scan_shift setup 44.88 ps below sign-off).
+   * - 387fed1
+     - 13 of 13, 72 minutes 26 seconds
+     - SPEF extracted with the kit's rules (flow/extract.tcl) and the timing check in
+       ``make signoff``; but the Liberty views were compared without the hand-off
+       derates and within 40 ps, which hid the cause of a 29 ps difference (fixed in
+       8f358c3, runs/handoff-timing.rst).
+
+The views step took 335 s at ab9e1bd, 690 s at 387fed1 and 778 s here; the extraction
+(85 s) is part of the growth, and the rest was not broken down.

@@ -109,11 +109,22 @@ sign-off run exists for that layout, else from the flow's own reports (marked fl
      - 0
      - 0
      - 52.59%, 51,760 um2 die
-     - runs/release-1.0.rst, section Earlier release run
-   * - release 1.0
+     - runs/release-1.0.rst, section Earlier release runs
+   * - release run, superseded
      - 387fed1
      - ``make signoff`` from a clean checkout, ``--release``: SIGNOFF PASS, 13 of 13
-       steps, hand-off timing within 0.05 ps of sign-off
+       steps; views compared without the hand-off derates
+     - +22.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 52.59%, 51,760 um2 die
+     - runs/release-1.0.rst, section Earlier release runs
+   * - release 1.0
+     - ed7ee91
+     - ``make signoff`` from a clean checkout, ``--release``: SIGNOFF PASS, 13 of 13
+       steps, hand-off SDC within 0.05 ps of sign-off, views within 0.4 ps of flat
      - +22.4
      - 0
      - +7.6
