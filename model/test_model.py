@@ -15,6 +15,7 @@ from . import logtext
 from . import lz4
 from . import make_cases
 from . import summary
+from . import workload_record
 
 
 class HashTest(unittest.TestCase):
@@ -311,6 +312,38 @@ class CommittedCasesTest(unittest.TestCase):
         with open(os.path.join(self.root, "bist", "signature.hex")) as handle:
             values = [int(x, 16) for x in handle.read().split()]
         self.assertEqual(values, [bist.signature(lanes) for lanes in (3, 4, 5)])
+
+
+class WorkloadRecordTest(unittest.TestCase):
+
+    def test_chunks_and_port_cycles(self):
+        # 200 literals from byte 2 on, then a match of 20 at offset 100 and 5 literals
+        data = lz4.encode_sequences([(bytes(range(32, 232)), 100, 20)], b"tail!")
+        sequences, decoded = workload_record.walk_sequences(data)
+        block = workload_record.Block(0, 0, data, decoded, sequences)
+        self.assertEqual((len(data), decoded), (211, 225))
+        self.assertEqual(workload_record.chunk_decoded(block), [126, 99])
+        self.assertEqual(workload_record.port_cycles(block, 128), [(13, 0, False), (1, 0, False)])
+        self.assertEqual(workload_record.port_cycles(block, 64), [(13, 2, True), (1, 0, False)])
+
+    def test_truncated_case_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            shutil.copytree(os.path.join(CommittedCasesTest.root, "workload"), folder, dirs_exist_ok=True)
+            with open(os.path.join(folder, "blocks.hex"), "r+") as handle:
+                handle.truncate(3010)
+            with self.assertRaisesRegex(workload_record.CaseError, "blocks.hex line 121"):
+                workload_record.load_case(folder)
+
+    def test_bench_log_without_figure_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "bench.log")
+            with open(path, "w") as handle:
+                handle.write("FIGURE peak_start_ns 5587\n")
+            with self.assertRaises(workload_record.CaseError):
+                workload_record.read_bench_figure(path)
+            with open(path, "a") as handle:
+                handle.write("FIGURE lane_bytes_per_cycle 6.099\n")
+            self.assertEqual(workload_record.read_bench_figure(path), 6.099)
 
 
 if __name__ == "__main__":
