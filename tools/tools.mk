@@ -129,3 +129,11 @@ $(BUILD)/check/%.placed: $(BUILD)/pnr/$$(basename $$*).odb scripts/check_placed.
 	PLACED_DB=$< SDC_FILE=constraints/$(subst .,,$(suffix $*)).sdc LIB_FILES='$(SLOW_LIBS)' \
 	  $(call pnr_run,scripts/check_placed.tcl,$(@D)/$*.log)
 	touch $@
+
+# simulator activity runs
+SIM_ACTIVITY_THREADS := 2
+sim_activity = $(POPPY) sim -nospecify --threads $(SIM_ACTIVITY_THREADS) --build-threads $(SIM_ACTIVITY_THREADS) \
+  $(addprefix --top ,$(1)) --activity $(2) --activity-scope $(3) --activity-from $(4)
+
+# simulator, the bench's command with several tops
+sim_bench = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(addprefix --top ,$(1))
