@@ -103,12 +103,16 @@ $(foreach file,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(file))))
 # the power grid stage rewrites the bump map
 $(HANDOFF)/bump_map.csv: $(LAYOUT_DIR)/2_pdn.odb
 
-# Self-contained hand-off constraints: one session a mode and corner on the
-# final netlist and parasitics resolves every port budget against the clock
-# arrival, and the slow and fast results are joined into one file per mode.
+# Self-contained hand-off constraints, one file a mode and corner. Each is
+# written in a session on the final netlist and the parasitics that the
+# corner's Liberty view reads, which resolves every port budget against the
+# clock arrival at that corner.
 HANDOFF_MODES := func lanes_off scan_shift
+HANDOFF_CORNERS := $(VIEW_CORNERS)
+HANDOFF_STEMS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 HANDOFF_SDC_WORK := $(LAYOUT_DIR)/handoff_sdc
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(mode).sdc)
+HANDOFF_SDCS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF)/sdc/$(stem).sdc)
+HANDOFF_JOBS := 3
 
 timer_version = $(eval timer_version := $(shell $(OPENROAD) -version 2>&1 | head -n 1))$(timer_version)
 stem_mode = $(basename $(1))
@@ -116,30 +120,37 @@ stem_corner = $(subst .,,$(suffix $(1)))
 
 $(HANDOFF_SDC_WORK)/%.inputs: $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_sdc.tcl $(SDC_FILES) \
   $(wildcard /opt/signoff/sdc.tcl) FORCE
-	$(call content_stamp,$(timer_version))
+	$(call content_stamp,$(timer_version) $(call view_spef,$(call stem_corner,$*)))
 
 $(HANDOFF_SDC_WORK)/%.sdc: $(HANDOFF_SDC_WORK)/%.inputs
 	HANDOFF_MODE=$(call stem_mode,$*) HANDOFF_CORNER=$(call stem_corner,$*) HANDOFF_SDC_DIR=constraints \
-	  HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_SPEF=$(LAYOUT_DIR)/7_final.$(call stem_corner,$*).spef HANDOFF_OUT=$@ \
+	  HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_SPEF=$(call view_spef,$(call stem_corner,$*)) HANDOFF_OUT=$@ \
 	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
 	  || { tail -n 20 $(@:.sdc=.log); exit 1; }
 
-$(HANDOFF)/sdc/%.sdc: $(HANDOFF_SDC_WORK)/%.ss.sdc $(HANDOFF_SDC_WORK)/%.ff.sdc scripts/handoff_sdc_merge.py
+$(HANDOFF)/sdc/%.sdc: $(HANDOFF_SDC_WORK)/%.sdc
 	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc_merge.py --mode $* --slow $< --fast $(word 2,$^) --output $@
+	cp $< $@
 
-views: $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file))) $(HANDOFF_SDCS)
+# sessions of four threads, three at a time
+handoff-sdc:
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
+
+views: $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file))) handoff-sdc
 	@rm -f $(filter-out $(HANDOFF_SDCS),$(wildcard $(HANDOFF)/sdc/*.sdc))
 	@ls -l $(HANDOFF) $(HANDOFF)/sdc
 
-# Hand-off timing. Each mode's SDC is read in a fresh session on the hand-off
-# netlist and parasitics, one corner a session. Its worst setup at ss and
-# hold at ff, and every port path in sign-off's reports of those corners,
-# must come within 5 ps of the sign-off run in HANDOFF_SIGNOFF, which must
-# have read this layout and this mode's constraints. Each Liberty view is
-# linked in a one-instance wrapper under the func constraints' global derates,
-# as a top times it, and its port timing is held to the flat design's within
-# 5 ps, timed without port drivers since the views are written so.
+# Hand-off timing. Each hand-off file is read in a fresh session on the hand-off
+# netlist and its corner's parasitics, one corner a session. Its worst setup and
+# hold, and its port paths, must come within 5 ps of the reference of its mode
+# and corner. That is the sign-off run in HANDOFF_SIGNOFF where the run has both
+# reports of the corner, and the run must have read this layout and this mode's
+# constraints. Elsewhere it is a flat session of the project's own constraints
+# at the corner, and the worst slack through every port is compared. Each
+# Liberty view is linked in a one-instance wrapper under the global derates of
+# its corner's func file, as a top times it, and its port timing is held to the
+# flat design's within 5 ps, timed without port drivers since the views are
+# written so.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_CHECK := $(BUILD)/handoff-check
 CLEAN_DIRS += $(HANDOFF_CHECK)
@@ -147,80 +158,106 @@ HANDOFF_PORTS := din_tdata[0] clk paddr[0] pclk hit_tdata[0] clk prdata[0] pclk
 HANDOFF_VIEW_TOLERANCE := 5
 STA ?= sta
 
-signoff_report = $(HANDOFF_SIGNOFF)/timing/$(1)/$(if $(filter ss,$(2)),SS/setup,FF/hold).rpt
+signoff_corner = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
+signoff_reports = $(foreach check,setup hold,$(HANDOFF_SIGNOFF)/timing/$(call stem_mode,$(1))/$(call signoff_corner,$(call stem_corner,$(1)))/$(check).rpt)
+signed_off = $(filter 2,$(words $(wildcard $(call signoff_reports,$(1)))))
+flat_log = $(HANDOFF_CHECK)/flat/$(1).log
+reference_log = $(if $(call signed_off,$(1)),,$(call flat_log,$(1)))
+reference_reports = $(if $(call signed_off,$(1)),CHECK_SIGNOFF_REPORTS='$(call signoff_reports,$(1))')
 
-# $(call handoff_timing,SDC,CORNER,REPORT DIR,LOG,OTHER SETTINGS) runs one flat session
+# $(call handoff_timing,CORNER,REPORT DIR,LOG,SETTINGS) runs one timing session
 define handoff_timing
-	@mkdir -p $(3)
-	CHECK_CORNER=$(2) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(LAYOUT_DIR)/7_final.$(2).spef CHECK_SDC=$(1) \
-	  CHECK_REPORT_DIR=$(3) $(5) \
-	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_timing.tcl > $(4).run 2>&1 \
-	  && mv $(4).run $(4) || { tail -n 20 $(4).run; exit 1; }
+	@mkdir -p $(2)
+	CHECK_CORNER=$(1) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(call view_spef,$(1)) CHECK_REPORT_DIR=$(2) $(4) \
+	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_timing.tcl > $(3).run 2>&1 \
+	  && mv $(3).run $(3) || { tail -n 20 $(3).run; exit 1; }
 endef
 
-$(HANDOFF_CHECK)/%.inputs: $$(HANDOFF)/sdc/$$(call stem_mode,$$*).sdc $(FINAL_NETLIST) $(FINAL_SPEFS) \
-  scripts/handoff_timing.tcl $$(call signoff_report,$$(call stem_mode,$$*),$$(call stem_corner,$$*)) FORCE
+$(HANDOFF_CHECK)/%.inputs: $$(HANDOFF)/sdc/$$*.sdc $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl \
+  $$(wildcard $$(call signoff_reports,$$*)) FORCE
 	$(call content_stamp,$(timer_version))
 
 $(HANDOFF_CHECK)/%.log: $(HANDOFF_CHECK)/%.inputs
-	$(call handoff_timing,$(HANDOFF)/sdc/$(call stem_mode,$*).sdc,$(call stem_corner,$*),$(HANDOFF_CHECK)/$*,$@,\
-	  CHECK_SIGNOFF_REPORTS=$(call signoff_report,$(call stem_mode,$*),$(call stem_corner,$*)))
+	$(call handoff_timing,$(call stem_corner,$*),$(HANDOFF_CHECK)/$*,$@,\
+	  CHECK_SDC=$(HANDOFF)/sdc/$*.sdc $(call reference_reports,$*))
 
-# flat port timing, from the functional constraints without their drivers
-$(HANDOFF_CHECK)/ports.sdc: $(HANDOFF)/sdc/func.sdc
+# the project's own constraints, as the layout reads them once the tree is built
+$(HANDOFF_CHECK)/flat/%.inputs: $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl $(SDC_FILES) \
+  $(wildcard /opt/signoff/sdc.tcl) FORCE
+	$(call content_stamp,$(timer_version))
+
+$(HANDOFF_CHECK)/flat/%.log: $(HANDOFF_CHECK)/flat/%.inputs
+	$(call handoff_timing,$(call stem_corner,$*),$(HANDOFF_CHECK)/flat/$*,$@,CHECK_PROJECT_SDC=constraints/$(call stem_mode,$*).sdc)
+
+# flat port timing, from each corner's functional constraints without their drivers
+$(HANDOFF_CHECK)/ports.%.sdc: $(HANDOFF)/sdc/func.%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(HANDOFF_CHECK)/ports.%.inputs: $(HANDOFF_CHECK)/ports.sdc $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl FORCE
+$(HANDOFF_CHECK)/ports.%.inputs: $(HANDOFF_CHECK)/ports.%.sdc $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl FORCE
 	$(call content_stamp,$(timer_version) $(HANDOFF_PORTS))
 
 $(HANDOFF_CHECK)/ports.%.log: $(HANDOFF_CHECK)/ports.%.inputs
-	$(call handoff_timing,$(HANDOFF_CHECK)/ports.sdc,$*,$(HANDOFF_CHECK)/ports.$*,$@,CHECK_PORT_TIMING='$(HANDOFF_PORTS)')
+	$(call handoff_timing,$*,$(HANDOFF_CHECK)/ports.$*,$@,CHECK_SDC=$(HANDOFF_CHECK)/ports.$*.sdc CHECK_PORT_TIMING='$(HANDOFF_PORTS)')
 
 # one view a session, in plain OpenSTA
-$(HANDOFF_CHECK)/view_%.log: $(LAYOUT_DIR)/7_final_%.lib $(FINAL_NETLIST) scripts/handoff_liberty.tcl $(HANDOFF)/sdc/func.sdc
+$(HANDOFF_CHECK)/view_%.log: $(LAYOUT_DIR)/7_final_%.lib $(FINAL_NETLIST) scripts/handoff_liberty.tcl $(HANDOFF)/sdc/func.%.sdc
 	@mkdir -p $(HANDOFF_CHECK)/view_$*
 	CHECK_LIB=$< CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_CHECK)/view_$* CHECK_PORT_TIMING='$(HANDOFF_PORTS)' \
-	  CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.sdc \
+	  CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.$*.sdc \
 	  $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -n 20 $@.run; exit 1; }
 
-compare_sdc = python3 scripts/handoff_compare.py sdc --mode $(1) --signoff $(HANDOFF_SIGNOFF) --layout-key $(FINAL_DEF)
+# $(call compare_sdc,STEM,LOG) holds one hand-off session to its reference
+compare_sdc = python3 scripts/handoff_compare.py sdc --mode $(call stem_mode,$(1)) --corner $(call stem_corner,$(1)) --log $(2) \
+  $(if $(call signed_off,$(1)),--signoff $(HANDOFF_SIGNOFF) --layout-key $(FINAL_DEF),--flat $(call flat_log,$(1)))
 compare_views = python3 scripts/handoff_compare.py liberty --tolerance $(HANDOFF_VIEW_TOLERANCE) \
-  --flat-slow $(HANDOFF_CHECK)/ports.ss.log --flat-fast $(HANDOFF_CHECK)/ports.ff.log
+  $(foreach corner,$(VIEW_CORNERS),--flat $(corner)=$(HANDOFF_CHECK)/ports.$(corner).log)
 
-check-views-timing: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(mode).ss.log $(HANDOFF_CHECK)/$(mode).ff.log) \
-  $(HANDOFF_CHECK)/ports.ss.log $(HANDOFF_CHECK)/ports.ff.log $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/view_$(corner).log)
+HANDOFF_CHECK_LOGS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECK)/$(stem).log $(call reference_log,$(stem))) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/ports.$(corner).log $(HANDOFF_CHECK)/view_$(corner).log)
+
+check-views-timing:
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_CHECK_LOGS)
 	@failed=0; \
-	for mode in $(HANDOFF_MODES); do \
-	  $(call compare_sdc,$$mode) --slow $(HANDOFF_CHECK)/$$mode.ss.log --fast $(HANDOFF_CHECK)/$$mode.ff.log || failed=$$((failed + 1)); \
-	done; \
+	$(foreach stem,$(HANDOFF_STEMS),$(call compare_sdc,$(stem),$(HANDOFF_CHECK)/$(stem).log) || failed=$$((failed + 1)); ) \
 	$(compare_views) $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).log) || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "check-views-timing: $$failed of $(words $(HANDOFF_MODES) views) comparisons failed"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "check-views-timing: $$failed of $(words $(HANDOFF_STEMS) views) comparisons failed"; exit 1; fi
 
-# The same checks on three faulty inputs, which they must refuse: lanes_off's
-# constraints with the apb inputs arriving 50 ps early, the slow view without
-# the arcs of hit_tdata[0], and the slow view timed with unit derates.
+# The same checks on four faulty inputs, which they must refuse: lanes_off's ff
+# constraints with the apb inputs arriving 50 ps early, func's ss constraints
+# with the ff input delays for -min, the slow view without the arcs of
+# hit_tdata[0], and the slow view timed with unit derates.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 
-check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.lib $(FINAL_NETLIST) $(FINAL_SPEFS) \
-  scripts/handoff_timing.tcl scripts/handoff_liberty.tcl scripts/handoff_compare.py $(HANDOFF)/sdc/func.sdc \
-  tests/bad/apb_hold_early.awk tests/bad/view_without_hit_arcs.awk tests/bad/view_derates_unity.awk \
-  $(HANDOFF_CHECK)/ports.ss.log $(HANDOFF_CHECK)/ports.ff.log
-	@mkdir -p $(HANDOFF_BAD)/view $(HANDOFF_BAD)/derate
-	awk -f tests/bad/apb_hold_early.awk $(HANDOFF)/sdc/lanes_off.sdc > $(HANDOFF_BAD)/lanes_off.sdc
-	@! cmp -s $(HANDOFF)/sdc/lanes_off.sdc $(HANDOFF_BAD)/lanes_off.sdc || { echo "apb_hold_early.awk changed nothing"; exit 1; }
-	$(call handoff_timing,$(HANDOFF_BAD)/lanes_off.sdc,ff,$(HANDOFF_BAD),$(HANDOFF_BAD)/lanes_off.ff.log,\
-	  CHECK_SIGNOFF_REPORTS=$(call signoff_report,lanes_off,ff))
-	@if $(call compare_sdc,lanes_off) --fast $(HANDOFF_BAD)/lanes_off.ff.log > $(HANDOFF_BAD)/lanes_off.compare; then \
-	  echo "the SDC check passed tests/bad/apb_hold_early.awk"; exit 1; \
-	elif grep -q "^FAIL  lanes_off hold FF" $(HANDOFF_BAD)/lanes_off.compare; then \
-	  echo "the SDC check refused tests/bad/apb_hold_early.awk, as it must:"; grep "^FAIL" $(HANDOFF_BAD)/lanes_off.compare | head -n 3; \
+# $(call refuse_sdc,STEM,FAULT,FAIL LINE) times a faulty hand-off file and
+# requires its comparison to fail with that line
+define refuse_sdc
+	@! cmp -s $(HANDOFF)/sdc/$(1).sdc $(HANDOFF_BAD)/$(1).sdc || { echo "$(2) changed nothing"; exit 1; }
+	$(call handoff_timing,$(call stem_corner,$(1)),$(HANDOFF_BAD)/$(1),$(HANDOFF_BAD)/$(1).log,\
+	  CHECK_SDC=$(HANDOFF_BAD)/$(1).sdc $(call reference_reports,$(1)))
+	@if $(call compare_sdc,$(1),$(HANDOFF_BAD)/$(1).log) > $(HANDOFF_BAD)/$(1).compare; then \
+	  echo "the SDC check passed $(2)"; exit 1; \
+	elif grep -q "^FAIL  $(3)" $(HANDOFF_BAD)/$(1).compare; then \
+	  echo "the SDC check refused $(2), as it must:"; awk '/^(FAIL|note .*reference)/ && shown++ < 4' $(HANDOFF_BAD)/$(1).compare; \
 	else \
-	  echo "the SDC check failed for another reason, see $(HANDOFF_BAD)/lanes_off.compare"; exit 1; \
+	  echo "the SDC check failed for another reason, see $(HANDOFF_BAD)/$(1).compare"; exit 1; \
 	fi
+endef
+
+check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.ff.sdc $(HANDOFF)/sdc/func.ss.sdc $(HANDOFF)/sdc/func.ff.sdc \
+  $(LAYOUT_DIR)/7_final_ss.lib $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl scripts/handoff_liberty.tcl \
+  scripts/handoff_compare.py tests/bad/apb_hold_early.awk tests/bad/input_min_from_ff.awk \
+  tests/bad/view_without_hit_arcs.awk tests/bad/view_derates_unity.awk \
+  $(call reference_log,lanes_off.ff) $(call reference_log,func.ss) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/ports.$(corner).log)
+	@mkdir -p $(HANDOFF_BAD)/view $(HANDOFF_BAD)/derate
+	awk -f tests/bad/apb_hold_early.awk $(HANDOFF)/sdc/lanes_off.ff.sdc > $(HANDOFF_BAD)/lanes_off.ff.sdc
+	$(call refuse_sdc,lanes_off.ff,tests/bad/apb_hold_early.awk,lanes_off hold FF)
+	awk -f tests/bad/input_min_from_ff.awk $(HANDOFF)/sdc/func.ff.sdc $(HANDOFF)/sdc/func.ss.sdc > $(HANDOFF_BAD)/func.ss.sdc
+	$(call refuse_sdc,func.ss,tests/bad/input_min_from_ff.awk,func hold SS)
 	awk -f tests/bad/view_without_hit_arcs.awk $(LAYOUT_DIR)/7_final_ss.lib > $(HANDOFF_BAD)/view/7_final_ss.lib
 	CHECK_LIB=$(HANDOFF_BAD)/view/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/view \
-	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $(HANDOFF_BAD)/view.log 2>&1 \
+	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.ss.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $(HANDOFF_BAD)/view.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_BAD)/view.log; exit 1; }
 	@if $(compare_views) --view ss=$(HANDOFF_BAD)/view.log > $(HANDOFF_BAD)/view.compare; then \
 	  echo "the view check passed tests/bad/view_without_hit_arcs.awk"; exit 1; \
@@ -229,10 +266,10 @@ check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.li
 	else \
 	  echo "the view check failed for another reason, see $(HANDOFF_BAD)/view.compare"; exit 1; \
 	fi
-	awk -f tests/bad/view_derates_unity.awk $(HANDOFF)/sdc/func.sdc > $(HANDOFF_BAD)/derate/func.sdc
-	@! cmp -s $(HANDOFF)/sdc/func.sdc $(HANDOFF_BAD)/derate/func.sdc || { echo "view_derates_unity.awk changed nothing"; exit 1; }
+	awk -f tests/bad/view_derates_unity.awk $(HANDOFF)/sdc/func.ss.sdc > $(HANDOFF_BAD)/derate/func.ss.sdc
+	@! cmp -s $(HANDOFF)/sdc/func.ss.sdc $(HANDOFF_BAD)/derate/func.ss.sdc || { echo "view_derates_unity.awk changed nothing"; exit 1; }
 	CHECK_LIB=$(LAYOUT_DIR)/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/derate \
-	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF_BAD)/derate/func.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl \
+	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF_BAD)/derate/func.ss.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl \
 	  > $(HANDOFF_BAD)/derate.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/derate.log; exit 1; }
 	@if $(compare_views) --view ss=$(HANDOFF_BAD)/derate.log > $(HANDOFF_BAD)/derate.compare; then \
 	  echo "the view check passed tests/bad/view_derates_unity.awk"; exit 1; \
@@ -242,7 +279,7 @@ check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.sdc $(LAYOUT_DIR)/7_final_ss.li
 	  echo "the view check failed for another reason, see $(HANDOFF_BAD)/derate.compare"; exit 1; \
 	fi
 
-.PHONY: check-views-timing check-views-timing-bad
+.PHONY: handoff-sdc check-views-timing check-views-timing-bad
 
 # Equivalence of the last netlist of the flow through placement; another
 # netlist is named by EQ_NETLIST (for example the synthesized one).

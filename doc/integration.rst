@@ -520,52 +520,83 @@ leaves out path exceptions given with ``-through`` or ``-to`` (it warns so in ea
 session), so a view can be tighter than the block. Only the func mode has a Liberty
 view.
 
-The hand-off constraints are one self-contained SDC per mode in build/handoff/sdc/
-(func.sdc, lanes_off.sdc, scan_shift.sdc), in ps and fF, written by ``make views``
-(scripts/handoff_sdc.tcl and scripts/handoff_sdc_merge.py). They hold no source, procedure,
-variable or absolute path. They set propagated clocks, the uncertainties, 5% derates on
-cells and nets and 10% on the SRAMs, the case analysis of the mode, the exceptions with
-their reasons, a BUFx2_ASAP7_75t_L driver on every input and 10 fF on every output. The
-project's own constraints (constraints/) take the port budgets against the registers' mean
-clock arrival from the sign-off command's procedures, and are not handed off.
+The hand-off constraints are one self-contained SDC per mode and corner in
+build/handoff/sdc/, named MODE.CORNER.sdc (func.ss.sdc to scan_shift.ff.sdc, nine
+files), in ps and fF, and written by ``make views`` (scripts/handoff_sdc.tcl). They hold
+no source, procedure, variable or absolute path. They set propagated clocks, the
+uncertainties, 5% derates on cells and nets and 10% on the SRAMs, the case analysis of
+the mode, the exceptions with their reasons, a BUFx2_ASAP7_75t_L driver on every input
+and 10 fF on every output. The project's own constraints (constraints/) take the port
+budgets against the registers' mean clock arrival from the sign-off command's
+procedures, and are not handed off.
 
-Every port delay in the hand-off files is a number from the clock edge at the clock port:
-the budget plus the mean register clock arrival of the final layout, the slow corner's
-late arrival for ``-max`` and the fast corner's early arrival for ``-min``.
+Every port delay in a hand-off file is a number from the clock edge at the clock port.
+It is the budget plus the mean register clock arrival of the final layout at the file's
+corner, the late arrival for ``-max`` and the early arrival for ``-min``. Each file is
+written in a session with the corner's libraries and the parasitics that the corner's
+Liberty view reads, so the tt file also assumes grep_engine.ss.spef. The three files of
+a mode differ only in their port delays.
 
 .. list-table:: Clock arrival folded into the port delays (ps)
    :header-rows: 1
 
    * - Mode
-     - clk, ss late (-max)
-     - clk, ff early (-min)
-     - pclk, ss late (-max)
-     - pclk, ff early (-min)
+     - Corner
+     - clk late (-max)
+     - clk early (-min)
+     - pclk late (-max)
+     - pclk early (-min)
    * - func, scan_shift
+     - ss
      - 402.55
-     - 210.64
+     - 339.96
      - 96.97
+     - 78.10
+   * - func, scan_shift
+     - tt
+     - 301.74
+     - 256.50
+     - 69.89
+     - 57.00
+   * - func, scan_shift
+     - ff
+     - 242.77
+     - 210.64
+     - 53.62
      - 45.54
    * - lanes_off
+     - ss
      - 403.56
-     - 211.78
+     - 346.07
      - 96.97
+     - 78.10
+   * - lanes_off
+     - tt
+     - 300.77
+     - 260.21
+     - 69.89
+     - 57.00
+   * - lanes_off
+     - ff
+     - 241.59
+     - 211.78
+     - 53.62
      - 45.54
 
-The files are therefore exact for setup at ss and hold at ff: read on the hand-off
-netlist and SPEF they give sign-off's worst setup at SS and hold at FF in every mode,
-within 0.05 ps (release run, runs/handoff-timing.rst). At other corners the port delays
-are off by the difference in clock arrival, and hold at ss reads pessimistic at the
-inputs (down to -82.3 ps on ``scan_in[1]`` in func, -101.2 ps in scan_shift), which is
-not a real miss.
+Read on the hand-off netlist and its corner's SPEF, each file gives sign-off's worst
+setup and hold of its mode and corner within 0.01 ps, and the port paths of its reports
+within 0.05 ps (runs/handoff-timing.rst). A file must be timed at its own corner. Read
+at another corner, every port path is off by the difference of the arrivals: the ff file
+read at ss shows input hold misses of up to 101 ps that the block does not have.
 
 The Liberty views must be timed with propagated clocks. With ideal clocks the timer
 subtracts the view's internal clock-tree delay (about 286 ps early and 384 ps late at
 ss) from every arc. The views have no port drivers and carry no on-chip-variation
 derate: time them under the hand-off SDC's global derates (5% on cells, early and
-late), as the block itself is timed. So timed, their port timing matches the flat
-design within 0.4 ps at ss and ff; without the derates their clock-to-output arcs read
-up to 29 ps fast. runs/handoff-timing.rst records both comparisons.
+late), as the block itself is timed. The derates are the same in every hand-off file.
+So timed, their port timing matches the flat design within 0.6 ps at every corner.
+Without the derates their clock-to-output arcs read up to 29 ps fast.
+runs/handoff-timing.rst records both comparisons.
 
 IR drop
 =======
@@ -660,8 +691,10 @@ results in build/handoff/ir/.
      - parasitics of the final layout
      - build/pnr/7_final.{ss,ff}.spef (flow/extract.tcl)
    * - sdc/
-     - func.sdc, lanes_off.sdc, scan_shift.sdc, self-contained
-     - constraints/, resolved on the final layout (scripts/handoff_sdc.tcl)
+     - MODE.CORNER.sdc for the modes func, lanes_off and scan_shift at ss, tt and ff,
+       self-contained
+     - constraints/, resolved on the final layout at each corner
+       (scripts/handoff_sdc.tcl)
    * - grep_engine.upf
      - power intent
      - upf/grep_engine.upf
@@ -703,15 +736,19 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
      - scripts/check_views_physical.py
      - the supply netlist and the DEF
      - agrees: every PD_LANE cell under a PD_LANE element, every clamp a listed cell
-   * - sdc/MODE.sdc
-     - a fresh OpenROAD session on grep_engine.v, the kit's Liberty and the SPEF, one
-       corner a session (``make check-views-timing``)
-     - sign-off's worst setup at ss and hold at ff, and its port paths, within 5 ps
-     - equal within 0.05 ps in all three modes, 44 port paths (runs/handoff-timing.rst)
+   * - sdc/MODE.CORNER.sdc
+     - a fresh OpenROAD session on grep_engine.v, the kit's Liberty of the corner and
+       the corner's SPEF, one file a session (``make check-views-timing``)
+     - sign-off's worst setup and hold of the mode and corner, and the port paths in
+       its reports, within 5 ps; where sign-off has no report of the corner, a flat
+       session of constraints/ at the corner, port by port
+     - all nine files within 0.01 ps of sign-off, 142 port paths within 0.05 ps
+       (runs/handoff-timing.rst)
    * - grep_engine_{ss,tt,ff}.lib
-     - OpenSTA, linked in a one-instance wrapper, under the hand-off derates
-     - flat port timing at ss and ff, within 5 ps
-     - every view loads and links (1,068 pins); every port within 0.4 ps
+     - OpenSTA, linked in a one-instance wrapper, under the derates of the func file
+       of the view's corner
+     - flat port timing at the view's corner, within 5 ps
+     - every view loads and links (1,068 pins); every port within 0.6 ps
    * - pin_map.csv, doc/pin_map.csv
      - scripts/check_views_physical.py
      - the DEF's pins and routing tracks
@@ -725,12 +762,11 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
      - the bump map and the M9 straps
      - agrees: every feed point on a strap of its net under one of its bumps
 
-Not read by these checks: the GDS's cells below the top, and the tt view beyond loading
-it. No router or top-level floorplan has read the
-LEF, and the LEF carries no antenna data. DRC and LVS of the GDS are sign-off's
-(sign-off 4 passed both, with the SRAMs taken as black boxes from their LEF pins, and
-ASAP7 has no LVS deck: its LVS traced metal and vias to the cells' pins). The UPF has
-not been read by a power-aware tool.
+Not read by these checks: the GDS's cells below the top. No router or top-level
+floorplan has read the LEF, and the LEF carries no antenna data. DRC and LVS of the GDS
+are sign-off's (sign-off 4 passed both, with the SRAMs taken as black boxes from their
+LEF pins, and ASAP7 has no LVS deck: its LVS traced metal and vias to the cells' pins).
+The UPF has not been read by a power-aware tool.
 
 Estimates from the SRAM views
 =============================

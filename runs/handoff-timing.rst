@@ -2,218 +2,325 @@
 Hand-off timing: SDC and timing views
 =====================================
 
-The checks below ran as the views-timing step of ``make signoff`` (``make
-check-views-timing``) in the release run of release 1.0 (commit ed7ee91,
-runs/release-1.0.rst), after that run's sign-off, against its sign-off report. The
-hand-off SDC files were written by scripts/handoff_sdc.tcl and
-scripts/handoff_sdc_merge.py in the run's ``make views``, and the SPEF files by
-flow/extract.tcl. The check confirmed that sign-off read the same final DEF and the same
-mode constraints. The step took 679 seconds. ``make check-views-timing-bad`` ran on a
-development build of the same final DEF (same checksum), with the check of commit
-8f358c3, against the sign-off report of the release run of 387fed1 (same layout, same
-figures).
+Release 1.0 handed off one SDC per mode, joined from a slow and a fast session: its
+``-max`` port delays held the ss clock arrival and its ``-min`` delays the ff one. The
+files were exact for setup at SS and hold at FF only. Read at SS, every input hold path
+saw the fast corner's earlier arrival (clk in func: 210.64 ps at FF against 339.96 ps at
+SS) and showed misses that the block does not have, down to -101.15 ps in scan_shift.
+The tt Liberty view was handed off with no constraints of its corner.
 
-Each mode's constraints were read in openroad 26Q2, one corner a session, on the final
-netlist, the kit's Liberty of the corner, the two SRAM views and the corner's SPEF, with
-``::clock_tree_built`` set. Every port delay that constraints/ports.sdc gives against a
-reference register was written as a number against its clock: the budget plus the slow
-corner's late arrival for ``-max``, and the fast corner's early arrival for ``-min``. The
-files hold no source, proc, variable or absolute path.
+The hand-off SDC is now one file per mode and corner, sdc/MODE.CORNER.sdc, nine files.
+scripts/handoff_sdc.tcl writes each in a session with the corner's libraries and the
+parasitics of that corner's Liberty view (the ss SPEF at tt), with the corner's late
+arrival in every ``-max`` delay and its early arrival in every ``-min`` delay. The join
+(scripts/handoff_sdc_merge.py) is removed, and ``make views`` deletes the per-mode
+files. Each Liberty view is timed under the derates of the func file of its own corner.
 
-.. list-table:: Clock arrival folded into the port delays (ps)
+Check
+=====
+
+``make check-views-timing`` reads each of the nine files in a fresh openroad session on
+the hand-off netlist, the kit's Liberty of the corner and the corner's SPEF. Worst setup
+and hold, and every path from or to a port in sign-off's setup and hold reports of that
+mode and corner, must come within 5 ps of the sign-off run. The check first confirms
+that sign-off read the same final DEF and the same mode constraints. Where sign-off has
+no report of a mode and corner, the reference is a flat session of constraints/MODE.sdc
+at that corner, and the worst slack through every input and output port (2,112 slacks)
+is compared as well. The sessions run three at a time with four threads each.
+
+The check ran on 2026-12-23 on a development build of the release layout (final DEF
+checksum 62893f23, as release 1.0), from the working tree of the commit after cf4ffac,
+not yet committed. The reference was a whole sign-off run on the same DEF and mode
+constraints (started 21:38 UTC, report written 22:33, verdict PASS, without
+``--release``), which has setup and hold reports of every mode at SS, TT and FF, so no
+flat session was needed. The fifteen sessions of the step (nine files, three flat port
+timings, three views) ran from 22:23 to 22:29 UTC in 335 seconds, against 679 seconds
+for the release run's step, while the sign-off run's timing audits and other openroad
+sessions shared the machine. The comparison ran at 22:36 on the same logs, whose inputs,
+the sign-off reports among them, had not changed since, so make reran no session. All
+ten comparisons passed.
+
+.. list-table:: Hand-off files against sign-off (ps), make check-views-timing, 2026-12-23, commit after cf4ffac, not yet committed
    :header-rows: 1
 
    * - Mode
-     - clk, ss late (-max)
-     - clk, ff early (-min)
-     - pclk, ss late (-max)
-     - pclk, ff early (-min)
-   * - func, scan_shift
-     - 402.55
-     - 210.64
-     - 96.97
-     - 45.54
-   * - lanes_off
-     - 403.56
-     - 211.78
-     - 96.97
-     - 45.54
-
-Slack against sign-off
-======================
-
-Each hand-off SDC was read in a fresh session on the hand-off netlist and SPEF, and its
-worst setup at SS and hold at FF compared with sign-off's figures; every path from or to
-a port in sign-off's reports of those corners (44 paths over the three modes) was timed
-again. The bound is 5 ps.
-
-.. list-table:: Fresh session on the hand-off netlist and SPEF, release run (ps)
-   :header-rows: 1
-
-   * - Mode
-     - Setup SS
+     - Corner
+     - Setup
      - Sign-off
-     - Difference
-     - Hold FF
+     - Hold
      - Sign-off
-     - Difference
+     - Port paths
+     - Largest difference
    * - func
+     - ss
      - 22.39
      - 22.39
-     - +0.00
+     - 27.36
+     - 27.36
+     - 10
+     - -0.05
+   * - func
+     - tt
+     - 260.59
+     - 260.60
+     - 14.40
+     - 14.40
+     - 14
+     - +0.05
+   * - func
+     - ff
+     - 319.02
+     - 319.02
      - 7.59
      - 7.59
-     - -0.00
+     - 17
+     - +0.05
    * - lanes_off
+     - ss
      - 56.54
      - 56.54
-     - -0.00
+     - 27.59
+     - 27.59
+     - 10
+     - -0.05
+   * - lanes_off
+     - tt
+     - 261.56
+     - 261.56
+     - 15.23
+     - 15.23
+     - 14
+     - +0.05
+   * - lanes_off
+     - ff
+     - 320.20
+     - 320.20
      - 7.59
      - 7.59
-     - -0.00
+     - 17
+     - +0.05
    * - scan_shift
+     - ss
      - 3,772.21
      - 3,772.20
-     - +0.01
+     - 19.83
+     - 19.83
+     - 20
+     - +0.05
+   * - scan_shift
+     - tt
+     - 4,505.09
+     - 4,505.10
+     - 12.32
+     - 12.32
+     - 20
+     - -0.05
+   * - scan_shift
+     - ff
+     - 4,910.43
+     - 4,910.43
      - 7.59
      - 7.59
-     - -0.00
+     - 20
+     - +0.05
 
-The 44 port paths came within 0.05 ps of sign-off's reports, which give 0.1 ps. Step
-lines::
+Step lines::
 
-  pass  func setup SS: 22.39 ps, sign-off 22.39 ps, +0.00 ps
-  pass  lanes_off setup SS: 56.54 ps, sign-off 56.54 ps, -0.00 ps
-  pass  scan_shift setup SS: 3772.21 ps, sign-off 3772.20 ps, +0.01 ps
-  pass  scan_shift SS max scan_en -> clockgate$_4: 5788.63 ps, sign-off 5788.60 ps, +0.03 ps
-  pass  func FF min paddr[8] -> u_regs.u_bridge.req_addr[8]$_DFFE_PP_: 7.59 ps, sign-off 7.60 ps, -0.01 ps
-  hand-off SDC func: 16 passed, 0 failed
-  hand-off SDC lanes_off: 16 passed, 0 failed
-  hand-off SDC scan_shift: 24 passed, 0 failed
+  pass  func hold SS: 27.36 ps, sign-off 27.36 ps, +0.00 ps
+  pass  func setup TT: 260.59 ps, sign-off 260.60 ps, -0.01 ps
+  pass  scan_shift TT setup scan_en -> clockgate$_2: 5841.46 ps, sign-off 5841.50 ps, -0.04 ps
+  pass  lanes_off FF hold paddr[8] -> u_regs.u_bridge.req_addr[8]$_DFFE_PP_: 7.59 ps, sign-off 7.60 ps, -0.01 ps
+  hand-off SDC func SS: 14 passed, 0 failed, largest port-path difference -0.05 ps (setup u_regs.u_bridge.prdata[3]$_DFFE_PP_ -> prdata[3])
+  hand-off SDC scan_shift TT: 24 passed, 0 failed, largest port-path difference -0.05 ps (setup scan_en -> g_lane[1].u_lane/u_matcher.fifo_data[1][38]$_DFFE_PP_)
   timing views: 24 passed, 0 failed
 
-Report lines, func at FF, fresh session::
+The 142 port paths came within 0.05 ps of sign-off's reports, which give 0.1 ps. The
+worst hold at SS is now a register path in every mode, as in sign-off. Report lines,
+func at SS, fresh session on func.ss.sdc::
 
-  Startpoint: paddr[8] (input port clocked by pclk)
-                  45.54   45.54 v input external delay
-                          74.58   data arrival time
-                  52.75   52.75   clock network delay (propagated)
-                           7.59   slack (MET)
+  Startpoint: g_lane[2].u_lane/u_input_buffer.beat_store[10][78]$_DFFE_PP_
+  Endpoint: g_lane[2].u_lane/u_input_buffer.beat_store[10][207]$_DFFE_PP_
+                   341.10  341.10   clock network delay (propagated)
+                           397.30   data arrival time
+                   403.30  403.30   clock network delay (propagated)
+                            27.36   slack (MET)
 
-Hold at SS and setup at FF are not comparable, and are not judged: there the port delays
-carry the other corner's arrival. The fresh sessions gave hold at SS of -82.29 ps (func,
-sign-off +27.36 ps), -74.20 ps (lanes_off, +27.59 ps) and -101.15 ps (scan_shift,
-+19.83 ps), on port inputs whose minimum delay holds the fast corner's early arrival
-(clk in func: 210.64 ps at FF against 339.96 ps at SS), and setup at FF of 159.24 ps (func, sign-off
-319.02 ps). An integrator who times this block at SS for hold, or at FF for setup, must
-shift the port delays by the difference of the arrivals (doc/integration.rst, section
-Timing views and corners).
+Flat reference
+==============
 
-Before: the router's extraction
-===============================
+The flat branch ran on the same build with ``HANDOFF_SIGNOFF=none``, which leaves every
+mode and corner without a sign-off report (22:10 to 22:17 UTC, same working tree). All
+nine comparisons passed. Worst setup and hold came within 0.01 ps of the flat session,
+and each of the 2,109 timed port slacks of every file within 0.01 ps. Three ports
+(``rst_n``, ``presetn``, ``rail_ack``) have no hold check in either session.
 
-The earlier release run of commit ab9e1bd handed off the router's own extraction, which
-guesses the metal layers' resistance where the kit's LEF gives none (tools/README.rst).
-Timed with it, the same check gave setup 4.22 ps (func), 7.40 ps (lanes_off) and
-44.88 ps (scan_shift, the ``scan_en`` enable tree, 2,128 ps against sign-off's 2,082 ps)
-below sign-off, and failed 2 of 4 comparisons::
+Before and after
+================
 
-  FAIL  lanes_off setup SS: 49.14 ps, sign-off 56.54 ps, -7.40 ps
-  FAIL  scan_shift setup SS: 3727.32 ps, sign-off 3772.20 ps, -44.88 ps
-  check-views-timing: 2 of 4 comparisons failed
+The release run timed the per-mode files at the other corner as well, without judging
+it. The same checks on the per-corner files:
 
-Since commit 387fed1 the SPEF files are extracted from the final DEF by flow/extract.tcl,
-with the kit's LEF, extraction rules and via resistances. On the final DEF of ab9e1bd
-(the same layout) that SPEF differed from the one that sign-off extracted only in its
-header (date and hierarchy divider).
+.. list-table:: Slack at the corner that the per-mode file did not fit (ps)
+   :header-rows: 1
+
+   * - Mode, check
+     - Per-mode file, release run
+     - Per-corner file
+     - Sign-off
+   * - func, hold SS
+     - -82.29
+     - 27.36
+     - 27.36
+   * - lanes_off, hold SS
+     - -74.20
+     - 27.59
+     - 27.59
+   * - scan_shift, hold SS
+     - -101.15
+     - 19.83
+     - 19.83
+   * - func, setup FF
+     - 159.24
+     - 319.02
+     - 319.02
+
+The tt files had no counterpart before.
 
 Timing views
 ============
 
 Each of build/pnr/7_final_{ss,tt,ff}.lib was read alone in OpenSTA 3.1.0, with a
-one-instance wrapper whose ports the hand-off netlist declares, the clocks, uncertainties
-and 10 fF loads of the func constraints, propagated clocks, and the global derates of the
-func hand-off SDC (0.95 early, 1.05 late, on cells and nets), as a top times the block.
-All three loaded and linked (1,068 pins). The views are written without port drivers, so
-the flat design was timed with the func hand-off SDC less its ``set_driving_cell`` line,
-and in both the ports below had a zero external delay. The bound is 5 ps.
+one-instance wrapper whose ports the hand-off netlist declares, the clocks,
+uncertainties and 10 fF loads of the func constraints, propagated clocks, and the global
+derates of func.CORNER.sdc of the view's corner (0.95 early, 1.05 late, on cells and
+nets, the same in every file). The views are written without port drivers, so the flat
+design was timed at each corner with that corner's func file less its
+``set_driving_cell`` line, and in both the ports below had a zero external delay. The
+typical view is now compared too, with the flat design at tt on the ss SPEF. The bound
+is 5 ps.
 
-.. list-table:: Slack at the ports, view against flat, release run (ps)
+.. list-table:: Slack at the ports, view against flat (ps)
    :header-rows: 1
 
    * - Port, check
      - ss view
      - ss flat
+     - tt view
+     - tt flat
      - ff view
      - ff flat
-     - tt view
    * - din_tdata[0] setup
      - 1,099.89
      - 1,099.86
+     - 1,090.06
+     - 1,090.03
      - 1,080.41
      - 1,080.36
-     - 1,090.06
    * - din_tdata[0] hold
      - -240.77
      - -240.76
+     - -196.53
+     - -196.51
      - -174.57
      - -174.52
-     - -196.53
    * - paddr[0] setup
      - 9,672.13
      - 9,672.13
-     - 9,692.46
-     - 9,692.46
      - 9,685.41
+     - 9,685.42
+     - 9,692.46
+     - 9,692.46
+   * - paddr[0] hold
+     - -32.27
+     - -32.27
+     - -29.39
+     - -29.41
+     - -30.94
+     - -30.94
    * - hit_tdata[0] max
      - 361.68
      - 362.06
+     - 535.50
+     - 536.02
      - 633.12
      - 633.46
-     - 535.50
    * - hit_tdata[0] min
      - 498.76
      - 499.07
+     - 359.82
+     - 359.82
      - 280.28
      - 280.22
-     - 359.82
    * - prdata[0] max
      - 9,451.47
      - 9,451.56
+     - 9,529.83
+     - 9,529.89
      - 9,573.67
      - 9,573.74
-     - 9,529.83
+   * - prdata[0] min
+     - 195.26
+     - 195.25
+     - 133.27
+     - 133.28
+     - 98.11
+     - 98.10
 
-Every port comes within 0.4 ps (worst: ``hit_tdata[0]`` max at ss, -0.38 ps). The views
-carry no derate of their own: without the derates (the check until commit 8f358c3, and
-the faulty input below) the clock-to-output arcs read 6 to 29 ps faster than the flat
-design, 390.64 against 362.06 ps on ``hit_tdata[0]`` at ss: the view's arrival of
-579.36 ps times the 1.05 late derate is 608.3 ps, and the flat arrival is 607.94 ps. That difference had been put down to the view's load axis; the derated
-comparison shows it was the derate. With ideal clocks OpenSTA takes the view's clock
-tree delay off every arc ("macro clock tree delay"), so a top must time the views with
-propagated clocks.
+Every port comes within 0.6 ps (worst: ``hit_tdata[0]`` max at tt, -0.52 ps). The ss and
+ff figures equal the release run's. Without the derates (the check until commit 8f358c3,
+and the faulty input below) the clock-to-output arcs read 6 to 29 ps faster than the
+flat design. With ideal clocks OpenSTA takes the view's clock tree delay off every arc
+("macro clock tree delay"), so a top must time the views with propagated clocks.
 
 Faulty inputs
 =============
 
-``make check-views-timing-bad`` (development build of the same final DEF) gave::
+``make check-views-timing-bad`` ran after the check, against the same sign-off run
+(22:37 to 22:40 UTC, 155 seconds), and refused all four faulty inputs. The new one
+(tests/bad/input_min_from_ff.awk) is func.ss.sdc with every input's ``-min`` delay
+taken from func.ff.sdc, which is what the per-mode file held::
 
   the SDC check refused tests/bad/apb_hold_early.awk, as it must:
   FAIL  lanes_off hold FF: -42.41 ps, sign-off 7.59 ps, -50.00 ps
+  the SDC check refused tests/bad/input_min_from_ff.awk, as it must:
+  FAIL  func hold SS: -82.29 ps, sign-off 27.36 ps, -109.65 ps
+  FAIL  func SS hold paddr[8] -> u_regs.u_bridge.req_addr[8]$_DFFE_PP_: -1.59 ps, sign-off 31.00 ps, -32.59 ps
   the view check refused tests/bad/view_without_hit_arcs.awk, as it must:
   FAIL  ss view hit_tdata[0] max: no arc
   the view check refused tests/bad/view_derates_unity.awk, as it must:
   FAIL  ss view hit_tdata[0] max: 390.64 ps, flat 362.06 ps, +28.58 ps
 
+The same target with ``HANDOFF_SIGNOFF=none`` (22:18 UTC) refused both faulty SDC files
+against the flat sessions, port by port::
+
+  FAIL  lanes_off hold FF: -42.41 ps, flat 7.60 ps, -50.01 ps
+  FAIL  func hold SS: -82.29 ps, flat 27.36 ps, -109.65 ps
+  FAIL  func SS hold din_tdata[0]: -42.54 ps, flat 86.78 ps, -129.32 ps
+
+That run then stopped at its own summary line, which piped a long list into ``head``
+and failed on the broken pipe, so its view checks did not run. The line now uses awk,
+and the run against sign-off above passed through it.
+
+Before: the router's extraction
+===============================
+
+The release run of commit ab9e1bd handed off the router's own extraction, which guesses
+the metal layers' resistance where the kit's LEF gives none (tools/README.rst). Timed
+with it, the per-mode files gave setup 4.22 ps (func), 7.40 ps (lanes_off) and 44.88 ps
+(scan_shift, the ``scan_en`` enable tree) below sign-off, and failed 2 of 4
+comparisons. Since commit 387fed1 the SPEF files are extracted from the final DEF by
+flow/extract.tcl, with the kit's LEF, extraction rules and via resistances.
+
 Open
 ====
 
-- The hand-off SDC is one file per mode; it gives sign-off's slack for setup at SS and
-  hold at FF only (above).
-- The views carry no derate of their own; a top that times them without the hand-off
+- In the step, sign-off's reports hold 10 to 20 port paths per mode and corner, and
+  only these ports are compared. Every port was compared only in the development run
+  against the flat sessions above.
+- The tt file's clock arrivals and the tt view come from the ss SPEF, since the kit has
+  one set of extraction rules. No typical extraction was compared.
+- The SRAM views are typical only, so every figure here, at every corner, is an
+  estimate.
+- The views carry no derate of their own. A top that times them without the hand-off
   SDC's derates sees up to 29 ps more margin on the hit and APB read outputs than the
-  block has. None of the four port paths that the check times passes an SRAM, whose
-  delays carry 10% in the block's constraints; ports whose paths do, if any, were not
-  checked.
-- The typical view has no flat timing to compare with, since no TT parasitics are
-  written; it was only loaded and read.
+  block has. None of the four port paths that the view check times passes an SRAM.

@@ -10,45 +10,64 @@ import sys
 WORST = re.compile(r"^handoff worst (setup|hold) (-?\d+\.\d+)$")
 PATH = re.compile(r"^handoff path (max|min) (\S+) (\S+) signoff (-?\d+\.\d+) here (\S+)$")
 PORT = re.compile(r"^handoff port (\S+) (max|min) (\S+)$")
-CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+PORT_SLACK = re.compile(r"^handoff port-slack (\S+) (max|min) (\S+)$")
+SETTING = re.compile(r"^handoff (corner|constraints) (\S+)$")
+CHECKS = {"max": "setup", "min": "hold"}
 
 
 class Verdict:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.largest = None
 
-    def judge(self, good, text):
+    def judge(self, good, text, quiet=False):
         if good:
             self.passed += 1
         else:
             self.failed += 1
-        print(f"{'pass' if good else 'FAIL'}  {text}")
+        if not (good and quiet):
+            print(f"{'pass' if good else 'FAIL'}  {text}")
+
+    def difference(self, value, where):
+        if self.largest is None or abs(value) > abs(self.largest[0]):
+            self.largest = (value, where)
 
     def close(self, name):
-        print(f"{name}: {self.passed} passed, {self.failed} failed")
+        text = f"{name}: {self.passed} passed, {self.failed} failed"
+        if self.largest is not None:
+            text += f", largest port-path difference {self.largest[0]:+.2f} ps ({self.largest[1]})"
+        print(text)
         return 0 if self.failed == 0 and self.passed > 0 else 1
 
 
 def read_log(path):
     if not os.path.isfile(path):
         return None
-    worst, paths, ports = {}, [], {}
+    log = {"worst": {}, "paths": [], "ports": {}, "port_slacks": {}, "corner": None, "constraints": None}
     with open(path) as handle:
         for line in handle:
             line = line.strip()
             match = WORST.match(line)
             if match:
-                worst[match.group(1)] = float(match.group(2))
+                log["worst"][match.group(1)] = float(match.group(2))
                 continue
             match = PATH.match(line)
             if match:
-                paths.append(match.groups())
+                log["paths"].append(match.groups())
                 continue
             match = PORT.match(line)
             if match:
-                ports[(match.group(1), match.group(2))] = match.group(3)
-    return worst, paths, ports
+                log["ports"][(match.group(1), match.group(2))] = match.group(3)
+                continue
+            match = PORT_SLACK.match(line)
+            if match:
+                log["port_slacks"][(match.group(1), match.group(2))] = match.group(3)
+                continue
+            match = SETTING.match(line)
+            if match:
+                log[match.group(1)] = match.group(2)
+    return log
 
 
 def sha256(path):
@@ -59,17 +78,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def compare_sdc(options):
-    verdict = Verdict()
+def signoff_worst(options, verdict):
     report_path = os.path.join(options.signoff, "report.json")
     if not os.path.isfile(report_path):
         verdict.judge(False, f"{report_path} is missing")
-        return verdict.close(f"hand-off SDC {options.mode}")
+        return None
     with open(report_path) as handle:
         report = json.load(handle)
-    figures = report.get("figures", {})
 
-    # the sign-off run must have read the layout and the mode's constraints as they are now
+    # the run must have read the layout and the mode's constraints as they are now
     inputs = report.get("inputs", {})
     for name in (options.layout_key, f"constraints/{options.mode}.sdc"):
         if name not in inputs:
@@ -79,57 +96,109 @@ def compare_sdc(options):
         same = os.path.isfile(local) and sha256(local) == inputs[name]
         verdict.judge(same, f"{name} as sign-off read it" if same else f"{name} differs from the file that sign-off read")
 
-    # setup at the slow corner and hold at the fast one, where the port delays are exact
-    for role, check in (("slow", "setup"), ("fast", "hold")):
-        log_path = getattr(options, role)
-        if log_path is None:
-            continue
-        corner = CORNER_NAMES[role]
-        key = f"{check}_slack_{options.mode}_{corner}_ns"
-        log = read_log(log_path)
-        if log is None:
-            verdict.judge(False, f"{log_path} is missing")
-            continue
-        worst, paths, _ = log
-        if key not in figures:
-            verdict.judge(False, f"{key} is missing from {report_path}")
-        elif check not in worst:
-            verdict.judge(False, f"no worst {check} slack in {log_path}")
+    figures = report.get("figures", {})
+    worst = {}
+    for check in ("setup", "hold"):
+        key = f"{check}_slack_{options.mode}_{options.corner.upper()}_ns"
+        if key in figures:
+            worst[check] = figures[key] * 1000
         else:
-            signoff = figures[key] * 1000
-            difference = worst[check] - signoff
+            verdict.judge(False, f"{key} is missing from {report_path}")
+    return worst
+
+
+def compare_sdc(options):
+    verdict = Verdict()
+    corner = options.corner.upper()
+    name = f"hand-off SDC {options.mode} {corner}"
+    log = read_log(options.log)
+    if log is None:
+        verdict.judge(False, f"{options.log} is missing")
+        return verdict.close(name)
+    if log["corner"] != options.corner:
+        verdict.judge(False, f"{options.log} was timed at {log['corner']}, not {options.corner}")
+
+    if options.signoff:
+        label = "sign-off"
+        print(f"note  {options.mode} {corner}: reference is the sign-off run in {options.signoff}")
+        reference = signoff_worst(options, verdict) or {}
+    else:
+        label = "flat"
+        print(f"note  {options.mode} {corner}: reference is the flat session {options.flat}")
+        flat = read_log(options.flat)
+        if flat is None:
+            verdict.judge(False, f"{options.flat} is missing")
+            return verdict.close(name)
+        expected = f"constraints/{options.mode}.sdc"
+        if flat["corner"] != options.corner or flat["constraints"] != expected:
+            verdict.judge(False, f"{options.flat} timed {flat['constraints']} at {flat['corner']}, not {expected} at {options.corner}")
+        reference = flat["worst"]
+
+    # worst setup and hold over every path group
+    for check in ("setup", "hold"):
+        if check not in reference:
+            verdict.judge(False, f"no worst {check} slack in the {label} reference")
+        elif check not in log["worst"]:
+            verdict.judge(False, f"no worst {check} slack in {options.log}")
+        else:
+            here = log["worst"][check]
+            difference = here - reference[check]
             verdict.judge(
                 abs(difference) <= options.limit,
-                f"{options.mode} {check} {corner}: {worst[check]:.2f} ps, sign-off {signoff:.2f} ps, {difference:+.2f} ps",
+                f"{options.mode} {check} {corner}: {here:.2f} ps, {label} {reference[check]:.2f} ps, {difference:+.2f} ps",
             )
-        for side, start, end, signoff, here in paths:
+
+    # each port path of sign-off's reports, timed again in the hand-off session
+    if options.signoff:
+        if not log["paths"]:
+            verdict.judge(False, f"{options.log} timed no port path of sign-off's reports")
+        for side, start, end, signoff, here in log["paths"]:
+            where = f"{options.mode} {corner} {CHECKS[side]} {start} -> {end}"
             if here == "none":
-                verdict.judge(False, f"{options.mode} {corner} {side} {start} -> {end}: no path")
+                verdict.judge(False, f"{where}: no path")
                 continue
             difference = float(here) - float(signoff)
+            verdict.difference(difference, f"{CHECKS[side]} {start} -> {end}")
             verdict.judge(
                 abs(difference) <= options.limit,
-                f"{options.mode} {corner} {side} {start} -> {end}: {float(here):.2f} ps, sign-off {float(signoff):.2f} ps, {difference:+.2f} ps",
+                f"{where}: {float(here):.2f} ps, sign-off {float(signoff):.2f} ps, {difference:+.2f} ps",
             )
+        return verdict.close(name)
 
-        # the other check of this corner, with the other corner's arrival in its port delays
-        other = "hold" if check == "setup" else "setup"
-        other_key = f"{other}_slack_{options.mode}_{corner}_ns"
-        if other in worst and other_key in figures:
-            print(f"note  {options.mode} {other} {corner}: {worst[other]:.2f} ps, sign-off {figures[other_key] * 1000:.2f} ps (not judged)")
-
-    return verdict.close(f"hand-off SDC {options.mode}")
+    # the worst slack through every port, against the flat session
+    keys = sorted(set(log["port_slacks"]) | set(flat["port_slacks"]))
+    if not keys:
+        verdict.judge(False, f"no port slack in {options.log} or {options.flat}")
+    timed = 0
+    for port, side in keys:
+        where = f"{options.mode} {corner} {CHECKS[side]} {port}"
+        here = log["port_slacks"].get((port, side), "missing")
+        there = flat["port_slacks"].get((port, side), "missing")
+        if "none" in (here, there) or "missing" in (here, there):
+            verdict.judge(here == there, f"{where}: {here}, flat {there}", quiet=True)
+            continue
+        difference = float(here) - float(there)
+        verdict.difference(difference, f"{CHECKS[side]} {port}")
+        verdict.judge(
+            abs(difference) <= options.limit,
+            f"{where}: {float(here):.2f} ps, flat {float(there):.2f} ps, {difference:+.2f} ps",
+            quiet=True,
+        )
+        timed += 1
+    print(f"note  {options.mode} {corner}: {len(keys)} port slacks compared, {timed} of them timed")
+    return verdict.close(name)
 
 
 def compare_liberty(options):
     verdict = Verdict()
     flat = {}
-    for corner, path in (("ss", options.flat_slow), ("ff", options.flat_fast)):
+    for item in options.flat:
+        corner, path = item.split("=", 1)
         log = read_log(path)
         if log is None:
             verdict.judge(False, f"{path} is missing")
             continue
-        flat[corner] = log[2]
+        flat[corner] = log["ports"]
     views = {}
     for item in options.view:
         corner, path = item.split("=", 1)
@@ -137,19 +206,19 @@ def compare_liberty(options):
         if log is None:
             verdict.judge(False, f"{path} is missing")
             continue
-        views[corner] = log[2]
+        views[corner] = log["ports"]
 
     ports = sorted({key for corner_ports in flat.values() for key in corner_ports})
     if not ports:
         verdict.judge(False, "no flat port timing to compare with")
     for corner, view_ports in sorted(views.items()):
+        if corner not in flat:
+            verdict.judge(False, f"{corner} view: no flat timing at {corner}")
+            continue
         for port, side in ports:
             value = view_ports.get((port, side), "none")
             if value == "none":
                 verdict.judge(False, f"{corner} view {port} {side}: no arc")
-                continue
-            if corner not in flat:
-                verdict.judge(True, f"{corner} view {port} {side}: {float(value):.2f} ps (no flat timing at {corner})")
                 continue
             reference = flat[corner].get((port, side), "none")
             if reference == "none":
@@ -169,23 +238,22 @@ def main():
 
     sdc = commands.add_parser("sdc")
     sdc.add_argument("--mode", required=True)
-    sdc.add_argument("--signoff", required=True)
-    sdc.add_argument("--slow")
-    sdc.add_argument("--fast")
+    sdc.add_argument("--corner", required=True, choices=("ss", "tt", "ff"))
+    sdc.add_argument("--log", required=True)
+    reference = sdc.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--signoff")
+    reference.add_argument("--flat")
     sdc.add_argument("--limit", type=float, default=5.0)
     sdc.add_argument("--root", default=".")
     sdc.add_argument("--layout-key", default="build/pnr/7_final.def")
 
     liberty = commands.add_parser("liberty")
-    liberty.add_argument("--flat-slow", required=True)
-    liberty.add_argument("--flat-fast", required=True)
+    liberty.add_argument("--flat", action="append", required=True)
     liberty.add_argument("--view", action="append", required=True)
     liberty.add_argument("--tolerance", type=float, default=5.0)
 
     options = parser.parse_args()
     if options.command == "sdc":
-        if options.slow is None and options.fast is None:
-            parser.error("sdc needs --slow, --fast or both")
         return compare_sdc(options)
     return compare_liberty(options)
 

@@ -46,8 +46,8 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 set_load 10 [all_outputs]
 
 # A top times the view under its own derates, and the view's arcs carry none:
-# the global derates of the mode's hand-off constraints are applied here, as
-# the flat design has them.
+# the global derates of the func hand-off file of the view's corner are applied
+# here, as the flat design has them.
 set derates 0
 set channel [open $::env(CHECK_DERATE_SDC)]
 while {[gets $channel line] >= 0} {

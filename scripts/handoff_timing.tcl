@@ -25,7 +25,19 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 read_verilog $::env(CHECK_NETLIST)
 link_design grep_engine
 read_spef $::env(CHECK_SPEF)
-read_sdc $::env(CHECK_SDC)
+
+# A hand-off file is read as an integrator reads it. The project's own
+# constraints are sourced as the layout's final stages source them, with the
+# clock tree built, so that their budgets count from the registers' arrival.
+if {[info exists ::env(CHECK_PROJECT_SDC)]} {
+  set ::clock_tree_built 1
+  source $::env(CHECK_PROJECT_SDC)
+  puts "handoff constraints $::env(CHECK_PROJECT_SDC)"
+} else {
+  read_sdc $::env(CHECK_SDC)
+  puts "handoff constraints $::env(CHECK_SDC)"
+}
+puts "handoff corner $corner"
 
 proc picoseconds {seconds} {
   format %.2f [sta::time_sta_ui $seconds]
@@ -38,6 +50,20 @@ report_checks -path_delay max -format end -group_path_count 3 > $::env(CHECK_REP
 report_checks -path_delay min -format end -group_path_count 3 > $::env(CHECK_REPORT_DIR)/hold_$corner.rpt
 report_checks -path_delay max -fields {slew cap} > $::env(CHECK_REPORT_DIR)/setup_path_$corner.rpt
 report_checks -path_delay min -fields {slew cap} > $::env(CHECK_REPORT_DIR)/hold_path_$corner.rpt
+
+# worst slack through every port, for the comparison with a flat session
+foreach object [concat [all_inputs] [all_outputs]] {
+  set port [get_full_name $object]
+  foreach side {max min} {
+    set slack [get_property $object slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      set slack [format %.2f $slack]
+    } else {
+      set slack none
+    }
+    puts "handoff port-slack $port $side $slack"
+  }
+}
 
 # Every path from or to a port in sign-off's reports of this corner, which are
 # in ns, is timed again, so that the port delays are compared even where they
