@@ -63,6 +63,7 @@
       "tb/tb_pass_through_checker.sv",
       "tb/tb_rail_model.sv",
       "tb/tb_reset_monitor.sv",
+      "tb/tb_lane_rate.sv",
       "tb/grep_engine_tb.sv",
       "sim/fakeram_256x64.v",
       "sim/fakeram_256x128.v"
