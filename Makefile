@@ -42,8 +42,9 @@ include scripts/paths.mk
 # IR results and the checks of the physical hand-off views
 include scripts/handoff.mk
 
-# the lane's rate, from the monitor inside the lanes
+# the lane's rate: the monitor inside the lanes, and trials of smaller lanes
 include scripts/rate.mk
+include scripts/trials.mk
 
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
