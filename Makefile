@@ -42,6 +42,9 @@ include scripts/paths.mk
 # IR results and the checks of the physical hand-off views
 include scripts/handoff.mk
 
+# power by case and rail on the final netlist
+include scripts/power.mk
+
 # the lane's rate: the monitor inside the lanes, and trials of smaller lanes
 include scripts/rate.mk
 include scripts/trials.mk

@@ -660,6 +660,175 @@ ir/ folder and report.json. The script stops when a file is missing or cannot be
 when the DEF beside it is not the one the run read, or when the voltage file, the
 solver's log and the report disagree on the worst drop.
 
+Power for the power manager
+===========================
+
+The block draws its power from two rails. VDD supplies PD_TOP, and VDD_LANE supplies
+PD_LANE, which holds the three lanes, their history SRAMs, the lane clock gates and the
+four clock buffers that feed only those gates. The figures below were computed on the
+release layout (final DEF checksum 62893f23) from the final netlist with its extracted
+parasitics, the ss extraction serving for tt as well. The activity comes from the
+testbench's workload run, simulated on the same netlist without delays. Each instance
+is counted on the rail that its power pin connects to in the final DEF, and that set
+matches the layout's PD_LANE group. Internal and switching power are given at tt, and
+leakage at the three corners of the cell libraries (ss at 0.63 V and 100 C, tt at
+0.7 V and 25 C, ff at 0.77 V and 0 C).
+
+.. list-table:: Cases and their windows in the workload run
+   :header-rows: 1
+
+   * - Case
+     - Activity
+     - Window
+   * - peak
+     - every lane decoding while the next column's summaries load, the window of
+       sign-off's power check
+     - 5,587 to 10,137 ns
+   * - average
+     - the whole time the lanes are powered, from ``rail_ack`` rising to ``rail_ack``
+       falling, which covers the lanes' reset, the first summary load, the decoding of
+       1,048,576 bytes and the drain of the hits
+     - 933.49 to 62,919.81 ns
+   * - idle, lanes on
+     - no search, lanes clamped and held in reset, lane clocks gated, VDD_LANE up
+     - 62,919.81 to 63,224.5 ns (end of the run)
+   * - lanes off
+     - the idle activity on PD_TOP alone, timed with the ``lanes_off`` constraints
+     - as idle
+
+The sequencer powers the lanes down as soon as a search ends, so the workload run never
+holds the lanes idle with the rail up. The idle case therefore takes the activity after
+``rail_ack`` has fallen. The simulation keeps the lane cells powered, so that window
+shows the idle state with the rail still up. The outputs of the lane clock gates do not
+toggle in it, which the table step checks, while ``clk`` still reaches the clock pins of
+the three gates. The window also holds the host's status reads over APB. Note that the
+testbench drives new random data on ``din_tdata`` and ``pt_in`` in every cycle, valid or
+not. That data reaches the D pins of the lane input buffers through buffers in PD_LANE,
+which accounts for most of the idle power on VDD_LANE. A bus that holds its data while
+idle would draw less on both rails.
+
+.. list-table:: Power by case and rail in mW, release layout, make power-modes of 2026-12-23
+   :header-rows: 1
+
+   * - Case
+     - Rail
+     - Internal (tt)
+     - Switching (tt)
+     - Leakage (ss, 100 C)
+     - Leakage (tt)
+     - Leakage (ff)
+     - Total (tt)
+     - Of which SRAMs (tt)
+   * - peak
+     - VDD
+     - 6.59
+     - 4.31
+     - 1.22
+     - 1.05
+     - 1.04
+     - 11.95
+     - 2.39
+   * - peak
+     - VDD_LANE
+     - 25.36
+     - 11.09
+     - 1.33
+     - 0.50
+     - 0.45
+     - 36.95
+     - 9.42
+   * - average
+     - VDD
+     - 5.62
+     - 4.32
+     - 1.22
+     - 1.05
+     - 1.04
+     - 10.99
+     - 1.44
+   * - average
+     - VDD_LANE
+     - 23.70
+     - 10.38
+     - 1.33
+     - 0.50
+     - 0.45
+     - 34.58
+     - 8.70
+   * - idle, lanes on
+     - VDD
+     - 5.25
+     - 4.23
+     - 1.22
+     - 1.05
+     - 1.04
+     - 10.52
+     - 1.03
+   * - idle, lanes on
+     - VDD_LANE
+     - 2.85
+     - 1.48
+     - 1.50
+     - 0.52
+     - 0.46
+     - 4.85
+     - 0.39
+   * - lanes off
+     - VDD
+     - 5.25
+     - 4.23
+     - 1.22
+     - 1.05
+     - 1.04
+     - 10.52
+     - 1.03
+   * - lanes off
+     - VDD_LANE
+     - off
+     - off
+     - off
+     - off
+     - off
+     - 0
+     - 0
+
+The SRAM views give 2.69 mW per SRAM at one access per cycle, and the specification's
+3 mW adds 0.31 mW per SRAM at that rate. The table scales the 0.31 mW by each SRAM's
+clock activity in the window. A summary bank, which is clocked in 5.6% of the cycles of
+the peak window, gets 5.6% of it. The last column gives the part of each total that
+rests on the SRAM views.
+
+Switching VDD_LANE off saves its whole idle draw, 4.85 mW at tt, of which 0.52 mW is
+leakage. The leakage saved is 1.50 mW at ss, 100 C and 0.46 mW at ff. Of each of these
+leakage figures, 0.39 mW is the history SRAMs' typical view.
+
+Sign-off's power check gives 52.2 mW for the peak window. Counted as sign-off counts
+it, with 0.31 mW added flat for each of the 11 SRAMs (3.41 mW) to the cells' and SRAMs'
+47.83 mW at tt, the peak comes to 51.24 mW, 1.8% below sign-off. With the adder scaled
+by access rate, as in the table, the peak is 48.90 mW.
+
+The figures were made by ``make power-modes`` (scripts/power.mk) on 2026-12-23, with the
+testbench of commit cf4ffac. The run took about 22 minutes on four threads, with about 2 GB
+per process. ``make power-modes-bad`` runs the table step on two faulty copies of the
+typical peak report (the design section removed, and one instance raised by 1% of the
+total) and passes only when the step refuses both.
+
+The following are not modelled:
+
+- the inrush current and the ramp of VDD_LANE at power-up, and the decay of the
+  rail after the power manager turns it off
+- the SRAMs at other corners than typical: their one typical view serves at ss, tt and
+  ff, so every figure that includes SRAMs is an estimate, and the SRAM leakage at
+  ss, 100 C is low
+- glitches, since the netlist was simulated without delays and each net counts only
+  its settled transitions
+- leakage of the decap, tap and filler cells, which have no Liberty view
+- current through the clamps' inputs while VDD_LANE is off and PD_LANE's outputs float
+
+The clock tree is not approximated, since its buffers are in the netlist and were
+simulated with the other cells. Internal and switching power at ss and ff were computed
+but are not tabulated, and the IR drop was not recomputed from these figures.
+
 Hand-off files
 ==============
 

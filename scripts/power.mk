@@ -1,0 +1,121 @@
+# power by case and rail on the final netlist, with the simulator's activity
+# runs (sim_activity) and OPENROAD from tools/tools.mk
+
+POWER_DIR ?= $(BUILD)/power
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_DEF ?= $(FINAL_DEF)
+POWER_LAYOUT_DIR ?= $(LAYOUT_DIR)
+POWER_BENCH_FILES ?= $(BENCH_FILES)
+POWER_LIMITS ?= signoff/$(TOP).limits.toml
+POWER_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_CORNERS := ss tt ff
+POWER_WINDOWS := peak average idle
+
+# Sign-off's power over the peak window of release 1.0 (runs/release-1.0.rst),
+# which the table's peak is held against.
+POWER_SIGNOFF_PEAK_MW := 52.2
+
+CLEAN_DIRS += $(POWER_DIR)
+
+# The final layout is read here and never rebuilt. The stamp holds its
+# checksums, so that a new layout reruns every step.
+$(POWER_DIR)/layout.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_NETLIST) $(POWER_DEF) $(call power_spef,ss) $(call power_spef,ff) > $@.new \
+	  || { rm -f $@.new; echo "power: the final layout is not built"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+
+# The kit ships RVT models only, so the LVT and SLVT twins are made by renaming.
+$(POWER_DIR)/cells/asap7_%.v:
+	@mkdir -p $(@D)
+	sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g" $(POWER_CELL_MODELS)/asap7sc7p5t_*.v $(POWER_CELL_MODELS)/empty.v > $@.tmp
+	mv $@.tmp $@
+
+$(POWER_DIR)/files.f: $(POWER_DIR)/layout.inputs $(POWER_BENCH_FILES) tests/power/power_activity.sv \
+  $(POWER_DIR)/cells/asap7_L.v $(POWER_DIR)/cells/asap7_SL.v
+	printf '%s\n' $(sort $(wildcard $(POWER_CELL_MODELS)/asap7sc7p5t_*.v)) $(POWER_CELL_MODELS)/empty.v \
+	  $(POWER_DIR)/cells/asap7_L.v $(POWER_DIR)/cells/asap7_SL.v rtl/grep_engine_pkg.sv $(POWER_NETLIST) \
+	  $(POWER_BENCH_FILES) tests/power/power_activity.sv > $@
+
+# $(call power_sim,NAME,FROM PS,PLUSARGS) runs the workload on the netlist and
+# records the activity of the design from FROM to the end of the run
+define power_sim
+	$(call sim_activity,$(BENCH_TOP) power_activity,$(POWER_DIR)/$(1).saif.tmp,$(BENCH_TOP).dut,$(2)) \
+	  -f $(POWER_DIR)/files.f +test=workload +period_ns=1 $(3) > $(POWER_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$(1).log; exit 1; }
+endef
+
+# whole run: it passes, and its figures and events bound the windows
+$(POWER_DIR)/whole.saif: $(POWER_DIR)/files.f
+	$(call power_sim,whole,0)
+	mv $@.tmp $@
+
+# the windows are rewritten only when they change, to keep the runs that read them
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/whole.saif scripts/power_table.py
+	python3 scripts/power_table.py windows $(POWER_DIR)/whole.log $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@grep -v '^#' $@
+
+# one run a window, stopped at its end and checked against the whole run
+window_bound = $(shell awk '$$1 == "$(1)" {print $$$(2)}' $(POWER_DIR)/windows.txt)
+window_from_ps = $(shell awk '$$1 == "$(1)" {printf "%d", $$2 * 1000 + 0.5}' $(POWER_DIR)/windows.txt)
+
+$(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_WINDOWS))): $(POWER_DIR)/%.saif: $(POWER_DIR)/windows.txt $(POWER_DIR)/files.f
+	$(call power_sim,$*,$(call window_from_ps,$*),+activity_stop_ns=$(call window_bound,$*,3))
+	python3 scripts/power_table.py same-run $(POWER_DIR)/whole.log $(POWER_DIR)/$*.log
+	mv $@.tmp $@
+
+# One timer session for each corner and mode. The typical corner reads the
+# slow corner's parasitics, since the kit has one set of extraction rules.
+power_corner_libs = $(subst _SS_,_$(call power_upper,$(1))_,$(SLOW_LIBS))
+power_upper = $(if $(filter tt,$(1)),TT,$(if $(filter ff,$(1)),FF,SS))
+power_spef = $(POWER_LAYOUT_DIR)/7_final.$(if $(filter tt,$(1)),ss,$(1)).spef
+power_cases_func = $(foreach window,$(POWER_WINDOWS),$(window):$(POWER_DIR)/$(window).saif:$(call window_bound,$(window),2):$(call window_bound,$(window),3))
+power_cases_lanes_off = off:$(POWER_DIR)/idle.saif:$(call window_bound,idle,2):$(call window_bound,idle,3)
+
+POWER_SESSIONS := $(foreach corner,$(POWER_CORNERS),$(corner).func $(corner).lanes_off)
+
+$(POWER_DIR)/reports/%.log: $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_WINDOWS))) scripts/power_modes.tcl \
+  $(POWER_DIR)/layout.inputs $(SDC_FILES)
+	@mkdir -p $(@D)
+	POWER_CORNER=$(basename $*) POWER_LIBS='$(call power_corner_libs,$(basename $*))' POWER_NETLIST=$(POWER_NETLIST) \
+	  POWER_SPEF=$(call power_spef,$(basename $*)) POWER_SDC=constraints/$(subst .,,$(suffix $*)).sdc \
+	  POWER_SCOPE=$(BENCH_TOP)/dut POWER_CASES='$(power_cases_$(subst .,,$(suffix $*)))' POWER_REPORT_DIR=$(@D) \
+	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/power_modes.tcl > $@.run 2>&1 \
+	  && mv $@.run $@ || { grep -v STA-1212 $@.run | tail -n 20; exit 1; }
+
+POWER_REPORTS = $(foreach corner,$(POWER_CORNERS),$(foreach case,$(POWER_WINDOWS) off,$(POWER_DIR)/reports/$(corner).$(case).rpt))
+
+$(POWER_DIR)/power_table.rst: $(addprefix $(POWER_DIR)/reports/,$(addsuffix .log,$(POWER_SESSIONS))) \
+  scripts/power_table.py $(POWER_LIMITS) $(POWER_DIR)/layout.inputs
+	python3 scripts/power_table.py table $(POWER_REPORTS) --def $(POWER_DEF) --netlist $(POWER_NETLIST) \
+	  --limits $(POWER_LIMITS) --windows $(POWER_DIR)/windows.txt --corners $(POWER_CORNERS) \
+	  --signoff-peak-mw $(POWER_SIGNOFF_PEAK_MW) --output $@
+
+power-modes: $(POWER_DIR)/power_table.rst
+
+# The table step on two faulty copies of the typical peak report, which it
+# must refuse: one without its design section, one with an instance's power
+# raised by 1% of the design total.
+POWER_BAD := $(POWER_DIR)/bad
+
+power-modes-bad: $(POWER_DIR)/power_table.rst tests/power/drop_design_section.awk tests/power/raise_instance.awk
+	@rm -rf $(POWER_BAD)
+	@for fault in drop_design_section raise_instance; do \
+	  mkdir -p $(POWER_BAD)/$$fault; cp $(POWER_REPORTS) $(POWER_BAD)/$$fault/; \
+	  awk -f tests/power/$$fault.awk $(POWER_DIR)/reports/tt.peak.rpt > $(POWER_BAD)/$$fault/tt.peak.rpt; \
+	  if cmp -s $(POWER_DIR)/reports/tt.peak.rpt $(POWER_BAD)/$$fault/tt.peak.rpt; then \
+	    echo "$$fault.awk changed nothing"; exit 1; fi; \
+	  if python3 scripts/power_table.py table $(addprefix $(POWER_BAD)/$$fault/,$(notdir $(POWER_REPORTS))) \
+	    --def $(POWER_DEF) --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) --windows $(POWER_DIR)/windows.txt \
+	    --corners $(POWER_CORNERS) --signoff-peak-mw $(POWER_SIGNOFF_PEAK_MW) --output $(POWER_BAD)/$$fault/table.rst \
+	    > $(POWER_BAD)/$$fault.log 2>&1; then \
+	    echo "the table step passed tests/power/$$fault.awk"; exit 1; \
+	  elif grep -q "power_table: FAIL" $(POWER_BAD)/$$fault.log; then \
+	    echo "the table step refused tests/power/$$fault.awk, as it must:"; cat $(POWER_BAD)/$$fault.log; \
+	  else \
+	    echo "the table step failed for another reason, see $(POWER_BAD)/$$fault.log"; exit 1; \
+	  fi; \
+	done
+
+.PHONY: power-modes power-modes-bad
