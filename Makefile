@@ -324,6 +324,31 @@ check-final-floorplan: $(FINAL_OUTPUTS)
 
 bench: $(BUILD)/sim/bench.pass
 
+# The workload record, from the case files and the bench's workload run. The
+# check writes a copy and requires it to equal the committed record.
+WORKLOAD_RECORD = python3 -m model.workload_record --bench-log $(BUILD)/sim/test=workload.log
+
+workload-record: $(BUILD)/sim/bench.pass
+	$(WORKLOAD_RECORD)
+
+check-workload-record: $(BUILD)/sim/bench.pass
+	@mkdir -p $(BUILD)/records
+	$(WORKLOAD_RECORD) --out $(BUILD)/records/workload.rst
+	@cmp -s $(BUILD)/records/workload.rst runs/workload.rst \
+	  || { diff runs/workload.rst $(BUILD)/records/workload.rst | head -n 20; echo "runs/workload.rst is out of date: make workload-record"; exit 1; }
+	@echo "workload record: up to date"
+
+# sign-off's own checks of the power table and the trials, by their names in make signoff
+check-power:
+	@$(MAKE) --no-print-directory -j 3 power-modes
+	@$(MAKE) --no-print-directory power-modes-bad
+
+check-lane-trials:
+	@$(MAKE) --no-print-directory lane-trials
+	@$(MAKE) --no-print-directory lane-trials-bad
+
+.PHONY: workload-record check-workload-record check-power check-lane-trials
+
 # $(call run_step,DIR,NAME,NEEDS,COMMAND,LAST LINE) runs one step and records
 # passed or failed in DIR/NAME.result. A step is failed when a step that it
 # needs did not pass, when it times out, or when LAST LINE is given and the
@@ -354,7 +379,8 @@ endef
 # hand-off views among them. Only SIGNOFF PASS passes, and with --release
 # an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
-SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical
+SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power lane-trials \
+  workload-record
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
@@ -373,12 +399,13 @@ signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
 
 # Continuous integration: the sources' checks, coverage and mutants among
-# them, beside the flow through placement and the checks of the placed design.
+# them, the workload record and the lane trials, beside the flow through
+# placement and the checks of the placed design.
 CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_STEPS := sources model synthesis placement early equivalence placed-check placed-check-bad floorplan-check \
-  floorplan-check-bad
+CI_STEPS := sources model records trials synthesis placement early equivalence placed-check placed-check-bad \
+  floorplan-check floorplan-check-bad
 
 $(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
 
@@ -392,6 +419,12 @@ ci-sources:
 
 ci-model:
 	$(call run_step,$(CI_DIR),model,,python3 -m unittest model.test_model)
+
+ci-records:
+	$(call run_step,$(CI_DIR),records,,$(MAKE) --no-print-directory check-workload-record)
+
+ci-trials:
+	$(call run_step,$(CI_DIR),trials,,$(MAKE) --no-print-directory check-lane-trials)
 
 ci-synthesis:
 	$(call run_step,$(CI_DIR),synthesis,,$(MAKE) --no-print-directory synth)
