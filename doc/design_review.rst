@@ -6,8 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 were given only the requirements and the plan. Each finding is a concrete case worked
 through the plan. Severity S is serious and m minor. The last column names the bench
 run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the finding.
-A second reading of the plan added D1 to D3, and a review of the signed-off layout
-added L1 to L7.
+A second reading of the plan added D1 to D3, a review of the signed-off layout
+added L1 to L7, and trials of a smaller lane on the released bench added W1 and W2.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,25 @@ added L1 to L7.
        resistances (flow/extract.tcl); the hand-off timing check is a step of ``make
        signoff``.
      - ``make check-views-timing`` in the release run (runs/handoff-timing.rst)
+   * - W1
+     - S
+     - A copy window of 64 bytes, to bring the lane nearer its planned size, raises the
+       history SRAM's reads from 1.70 to 1.97 a sequence, and the workload run falls to
+       5.87 to 5.95 bytes per cycle against the required 6.0.
+     - The window keeps the last 128 decoded bytes. The specification states that it
+       must stay at about 120 bytes or more (Decode) and derives the port cycles a
+       sequence on the workload's mix (Lane rate).
+     - workload (``lane_bytes_per_cycle`` 6.099); ``make lane-trials``
+       (runs/lane-trials.rst); runs/workload.rst
+   * - W2
+     - S
+     - The input buffer sized by a block's average ratio (3.24) runs dry at block starts,
+       whose first chunks hold mostly literals (ratio 1.02, 1.61 and 2.35 for chunks 0
+       to 2). A buffer of 288 bytes gives 5.81 bytes per cycle in the workload run, and
+       two slots 5.60.
+     - Three slots of 128 bytes, with the depth rule stated on a block's first 384
+       bytes (ratio 1.66). A later change of depth sets the slot count once for the lane
+       and the scheduler, which reads three credits as an idle lane, and asserts that no
+       beat arrives at a full lane buffer (specification, Input buffer and fetch latency).
+     - workload (``RATE`` lines, 994 cycles of input wait in 171,933);
+       ``make lane-trials`` with its overrun assertion (runs/lane-trials.rst)

@@ -122,8 +122,10 @@ within them, overlapping copies included, needs no read. Farther sources are rea
 into a queue of four prefetched words, and the last word read is reused when the next
 match starts inside it, so a source in the previous log line is seldom read twice.
 Completed words wait in the flop window and are written when the port is free, so reads
-go first. A window of 64 bytes was tried and gave 6.58 bytes per cycle on log text,
-because the port was then busy 96% of the time.
+go first. With a window of 64 bytes the workload run gives 5.87 to 5.95 bytes per cycle,
+depending on when completed words take the port, against 6.099 with 128 bytes, because
+history reads rise from 1.70 to 1.97 a sequence (runs/lane-trials.rst). The window must
+therefore stay at about 120 bytes or more.
 
 Matching and hit release
 ------------------------
@@ -153,8 +155,22 @@ response. Each lane has three slots of one chunk (128 bytes). When a slot frees,
 lane still holds up to 256 bytes, and its refill arrives within 64 + 4 + 8 = 76 cycles
 (latency, four beats, and at most eight beats of another response ahead of it). The lane
 therefore never waits for input while it consumes at most 256 / 76 = 3.4 compressed
-bytes per cycle, which at 6 decoded bytes per cycle holds for any compression ratio above
-1.8. The workload's ratio is given in runs/workload.rst.
+bytes per cycle, which at 6 decoded bytes per cycle needs a compression ratio of 1.78
+over the bytes it holds.
+
+The ratio that counts is that of a block's first chunks, not the block's average, because
+a block starts with few matches. In the workload a whole block has a ratio of 3.24, but
+chunks 0, 1 and 2 have 1.02, 1.61 and 2.35, and a block's first 384 bytes 1.66
+(runs/workload.rst). At 6 decoded bytes per cycle chunk 0 drains 5.9 compressed bytes
+per cycle, against the refill's 3.4. The three slots hide this only because a lane
+takes the first chunks of its next block while it decodes the current one. The workload
+run loses 994 of 171,933 lane cycles (0.6%) to input waits (runs/lane-rate.rst), and a
+buffer of 288 bytes gives 5.81 bytes per cycle, two slots 5.60 (runs/lane-trials.rst).
+
+The slot count is held twice: in the lane's input buffer and in the scheduler's credits,
+and the scheduler reads three returned credits as an idle lane. A change of the buffer
+depth must set both from one constant, with an assertion that no beat arrives at a full
+lane buffer.
 
 Hit buffers and hit density
 ---------------------------
@@ -165,19 +181,35 @@ block drains, 11 entries at three lanes (12 at four and 13 at five), plus the bl
 lane's buffer holds 16 entries. The order FIFO holds 16 blocks, against at most two per
 lane.
 
+The workload is denser than stated: one hit per 241 decoded bytes, and 140 of its 256
+blocks hold more than 16 hits, up to 27 (runs/workload.rst). A lane that is not the
+oldest then waits for room in its hit buffer. No hit is lost, and the wait costs 305 of
+171,933 lane cycles in the workload run (runs/lane-rate.rst).
+
 Lane rate
 ---------
 
 The lane rate is counted in port cycles of the history SRAM per sequence. A sequence of
 L literal bytes and a match of M bytes at offset D adds L + M bytes to the block, which
-costs (L + M) / 16 word writes. A match with D over 40 reads the words of its source that
+costs (L + M) / 16 word writes. A match with D over 128 reads the words of its source that
 are not in the window or the read cache, about M / 16 words for a source in the previous
 line, plus one at the start of a source that is not continued from the last match. The
 output side takes ceil(L / 8) + ceil(M / 8) cycles, and the parser runs ahead in its
-queue. On the workload's mix (runs/workload.rst) the port needs fewer cycles per
-sequence than the output side, so the output rate sets the lane rate. The measured
-figure is the bench's ``lane_bytes_per_cycle`` (decoded bytes of all fetched blocks over
-LANES times the cycles from the first chunk beat to the end record).
+queue. On the workload's mix the derivation gives 1.69 reads and 1.44 writes, 3.13 port
+cycles a sequence, against 3.71 output cycles (runs/workload.rst). A monitor inside the
+lanes measures 3.15 port cycles and 3.26 output cycles a sequence, since one cycle can
+end one command and start the next (runs/lane-rate.rst). The output side therefore sets
+the lane rate, but only by 3%.
+
+The measured figure is the bench's ``lane_bytes_per_cycle`` (decoded bytes of all
+fetched blocks over LANES times the cycles from the first chunk beat to the end record),
+6.099 against the required 6.0, a margin of 1.6%. The bench's workload run breaks each
+lane's cycles down from the ports (``RATE`` lines). The lanes decode in 98.8% of their
+cycles, and fetch, lane assignment and column changes cost none. What holds the rate
+near 6.1 lies inside the decoding cycles: about 5,900 cycles a lane wait for far source
+words, and output steps of fewer than 8 bytes at command boundaries cost about 5,700
+more. A margin of 5% (6.3) needs about a third of the far-read waits removed, which
+changes the parser and copy engine (runs/lane-rate.rst).
 
 Summary read path
 -----------------
