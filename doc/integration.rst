@@ -707,7 +707,7 @@ not. That data reaches the D pins of the lane input buffers through buffers in P
 which accounts for most of the idle power on VDD_LANE. A bus that holds its data while
 idle would draw less on both rails.
 
-.. list-table:: Power by case and rail in mW, release layout, make power-modes of 2026-12-23
+.. list-table:: Power by case and rail in mW, make power-modes, release 1.0.1 run
    :header-rows: 1
 
    * - Case
@@ -807,9 +807,10 @@ it, with 0.31 mW added flat for each of the 11 SRAMs (3.41 mW) to the cells' and
 47.83 mW at tt, the peak comes to 51.24 mW, 1.8% below sign-off. With the adder scaled
 by access rate, as in the table, the peak is 48.90 mW.
 
-The figures were made by ``make power-modes`` (scripts/power.mk) on 2026-12-23, with the
-testbench of commit cf4ffac. The run took about 22 minutes on four threads, with about 2 GB
-per process. ``make power-modes-bad`` runs the table step on two faulty copies of the
+The figures were made by ``make power-modes`` (scripts/power.mk) in the release 1.0.1
+run of commit 18c3c36 (runs/release-1.0.1.rst), and equal those of a development run of
+e0a5dc3. Its four simulations and six timing sessions took 21 minutes three jobs at a
+time, with about 2 GB per process. ``make power-modes-bad`` runs the table step on two faulty copies of the
 typical peak report (the design section removed, and one instance raised by 1% of the
 total) and passes only when the step refuses both.
 

@@ -28,19 +28,17 @@ no report of a mode and corner, the reference is a flat session of constraints/M
 at that corner, and the worst slack through every input and output port (2,112 slacks)
 is compared as well. The sessions run three at a time with four threads each.
 
-The check ran on 2026-12-23 on a development build of the release layout (final DEF
-checksum 62893f23, as release 1.0), from the working tree of the commit after cf4ffac,
-not yet committed. The reference was a whole sign-off run on the same DEF and mode
-constraints (started 21:38 UTC, report written 22:33, verdict PASS, without
-``--release``), which has setup and hold reports of every mode at SS, TT and FF, so no
-flat session was needed. The fifteen sessions of the step (nine files, three flat port
-timings, three views) ran from 22:23 to 22:29 UTC in 335 seconds, against 679 seconds
-for the release run's step, while the sign-off run's timing audits and other openroad
-sessions shared the machine. The comparison ran at 22:36 on the same logs, whose inputs,
-the sign-off reports among them, had not changed since, so make reran no session. All
-ten comparisons passed.
+The check ran first on 2026-12-23 on a development build of the release layout, against
+a whole sign-off run of the same DEF and mode constraints (without ``--release``), which
+has setup and hold reports of every mode at SS, TT and FF, so no flat session was
+needed. The fifteen sessions of the step (nine files, three flat port timings, three
+views) took 335 seconds, against 679 seconds for release 1.0's step, on a shared
+machine. The release 1.0.1 run (commit 18c3c36, runs/release-1.0.1.rst) repeated the
+step from a clean checkout, after its own sign-off run, in 514 seconds, and gave the
+figures below in every digit. The final DEF has checksum 62893f23 in both, as in
+release 1.0. All ten comparisons passed.
 
-.. list-table:: Hand-off files against sign-off (ps), make check-views-timing, 2026-12-23, commit after cf4ffac, not yet committed
+.. list-table:: Hand-off files against sign-off (ps), make check-views-timing, release 1.0.1 run of 18c3c36
    :header-rows: 1
 
    * - Mode

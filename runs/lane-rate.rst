@@ -9,8 +9,8 @@ measured window, from the first chunk beat to the end record, and decodes about
 ports, as the bench sees them, and then from inside the lane, to check the port
 figures and to find what sets the rate.
 
-Both breakdowns come from runs on 2026-12-23, on the sources of commit cf4ffac with
-the counters of this record added: the workload run of the bench in the four-state
+Both breakdowns come from runs on 2026-12-23 on the sources of commit 456d2bb, which
+adds the counters of this record: the workload run of the bench in the four-state
 simulator (``make bench``, log lines ``RATE``) and the same run with the lane monitor
 (``make lane-rate-monitor``, log lines ``MONITOR``), which gives the same ``RATE``
 lines. Neither changes what the bench checks. The workload run still gives 6.099 and

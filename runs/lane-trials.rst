@@ -28,9 +28,9 @@ three lanes together took exactly the 45,621 sequences of the workload case and 
 stream equals the reference model's decode of every block (1,048,576 bytes).
 
 The figures below come from that target on 2026-12-23, on the RTL of release 1.0 and the
-bench of commit cf4ffac (``TRIAL_BENCH_REV=cf4ffac``). The bench of the work tree on the
-same day, which adds rate counters to the workload run, gave the same figures in every
-digit.
+bench of commit cf4ffac (``TRIAL_BENCH_REV=cf4ffac``). The bench with the rate counters
+of the workload run gave the same figures in every digit, on the same day and in the
+lane-trials step of the release 1.0.1 run of 18c3c36 (runs/release-1.0.1.rst).
 
 Trials
 ======
