@@ -49,6 +49,9 @@ include scripts/power.mk
 include scripts/rate.mk
 include scripts/trials.mk
 
+# the floorplan of release 1.0.1, held fixed
+include scripts/frozen.mk
+
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
@@ -380,7 +383,7 @@ endef
 # an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
 SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power lane-trials \
-  workload-record
+  workload-record frozen-floorplan
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release

@@ -43,7 +43,9 @@ Outline
 
 The top level routes nothing over the block. Its only connections on M9 are the bumps.
 The outline was fixed by the first placements and frozen with the RTL (doc/spec.rst,
-section Floorplan).
+section Floorplan). PD_LANE, the signal pins and the bump grid are fixed at their
+positions of release 1.0.1 (same section, Fixed positions), and the sign-off run fails if
+any of them moves.
 
 Pins
 ====

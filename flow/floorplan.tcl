@@ -101,9 +101,17 @@ set bank_x0 [snap [expr {$core_x0 + $west_width}] 0.054]
 set corridor_x0 [snap_up [expr {$bank_x0 + $bank_row_width}] 0.054]
 set corridor_x1 [expr {$corridor_x0 + $corridor_width}]
 
-# PD_LANE: every lane beside its history SRAM, at most 60% local density
-# after repair (sized for 58%, since the lanes grow a little more than the
-# rest), flush with the north edge and west of the corridor
+# PD_LANE: every lane beside its history SRAM, flush with the north edge and
+# west of the corridor. The box is release 1.0.1's and stays fixed, so that
+# new lane logic raises the lane density instead of moving the region, the
+# pins and the bumps. It must still meet the core and the corridor.
+set lane_box {2.160 62.370 229.716 183.600}
+lassign $lane_box region_x0 region_y0 region_x1 region_y1
+foreach {frozen derived} [list $region_x0 $core_x0 $region_x1 $corridor_x0 $region_y1 $core_y1] {
+  if {abs($frozen - $derived) > 0.0005} {
+    error "floorplan: PD_LANE edge at $frozen um, where the outline has [format %.3f $derived] um"
+  }
+}
 set history [[$block getDb] findMaster fakeram_256x128]
 set history_width [expr {[$history getWidth] / double($dbu)}]
 set history_height [expr {[$history getHeight] / double($dbu)}]
@@ -113,22 +121,19 @@ foreach inst [$block getInsts] {
     incr lanes
   }
 }
-set lane_density 0.58
-set region_width [expr {$corridor_x0 - $core_x0}]
+set region_width [expr {$region_x1 - $region_x0}]
 set history_keepout [expr {($history_width + 2 * $halo) * ($history_height + $halo)}]
-set region_height [expr {($lane_final_area / $lane_density + $lanes * $history_keepout) / $region_width}]
-set region_height [expr {max($region_height, $history_height + $halo + 2.16)}]
-set region_y0 [expr {$core_y1 - [snap_up $region_height 0.27]}]
+set lane_free_area [expr {$region_width * ($region_y1 - $region_y0) - $lanes * $history_keepout}]
 set spine_height [expr {$region_y0 - $core_y0 - $bank_height}]
 
 puts "floorplan: cells [format %.0f $cell_area] um2 synthesized, [format %.0f $final_cell_area] um2 expected after scan, tree, repair and hold buffers"
 puts "floorplan: macros [format %.0f $macro_area] um2, core target [format %.0f $core_target] um2 at [expr {int($target_utilization * 100)}]%"
-puts "floorplan: die [format %.2f $width] x [format %.2f $height] um, core [format %.0f $core_area] um2, expected final utilization [format %.1f [expr {100 * ($final_cell_area + $macro_area) / $core_area}]]%"
-puts "floorplan: PD_LANE x [format %.2f $core_x0] to [format %.2f $corridor_x0], y [format %.2f $region_y0] to [format %.2f $core_y1]; lane cells [format %.0f $lane_final_area] um2 expected"
+puts "floorplan: die [format %.2f $width] x [format %.2f $height] um, core [format %.0f $core_area] um2, expected final utilization [format %.2f [expr {100 * ($final_cell_area + $macro_area) / $core_area}]]%"
+puts "floorplan: PD_LANE x [format %.2f $region_x0] to [format %.2f $region_x1], y [format %.2f $region_y0] to [format %.2f $region_y1], fixed; lane cells [format %.0f $lane_cell_area] um2 synthesized, [format %.0f $lane_final_area] um2 expected, density [format %.2f [expr {100 * $lane_final_area / $lane_free_area}]]% of [format %.0f $lane_free_area] um2 free (60% at most)"
 puts "floorplan: spine [format %.1f $spine_height] um high, west strip [format %.2f $west_width] um, east strip [format %.2f [expr {$core_x1 - $corridor_x1}]] um"
 
 # rows, with PD_LANE's own rows
-create_voltage_domain PD_LANE -area [list $core_x0 $region_y0 $corridor_x0 $core_y1]
+create_voltage_domain PD_LANE -area $lane_box
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -260,6 +265,10 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
   place_pin -pin_name "pt_out\[$bit\]" -layer $layer -location [list $x [expr {$height - 0.2}]] -pin_size $pin_size -force_to_die_boundary
 }
 
+# The other pins by side, only as a start for the first placement: the
+# placement stage moves them to release 1.0.1's pin map. Placing them there
+# at once gives another layout, since the first placement reads the pins
+# even with -skip_io.
 constrain_pin_sides
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 

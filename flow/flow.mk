@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.inputs
 	$(call layout_stage,pdn)
 
 # placement and scan stitching
-$(LAYOUT_DIR)/3_place.inputs: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(layout_common) FORCE
+$(LAYOUT_DIR)/3_place.inputs: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/frozen/pin_map.csv $(layout_common) FORCE
 	$(call content_stamp,$(layout_version))
 
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/3_place.inputs

@@ -98,34 +98,17 @@ dict for {track spans} $segments {
 puts "pdn: $bridges VSS bridges across the PD_LANE boundary"
 
 # Bumps on a 50 um grid, VSS and power alternating; power bumps over PD_LANE
-# carry VDD_LANE. The grid is shifted so that no pad straddles the region's
-# edge, where half of it would find no strap of its net.
+# carry VDD_LANE. The grid's first centre is release 1.0.1's and stays
+# fixed with the region, whose edges it keeps clear of every pad.
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set bump_pitch 50.0
 set pad 16.0
-proc bump_offset {length edge} {
-  set count [expr {int(($length - $::pad) / $::bump_pitch) + 1}]
-  set last [expr {$length - $::pad / 2 - ($count - 1) * $::bump_pitch}]
-  set centred [expr {($length - ($count - 1) * $::bump_pitch) / 2}]
-  set best $centred
-  set best_score -1
-  for {set offset [expr {$::pad / 2}]} {$offset <= $last} {set offset [expr {$offset + 0.5}]} {
-    set clearance inf
-    for {set k 0} {$k < $count} {incr k} {
-      set clearance [expr {min($clearance, abs($offset + $k * $::bump_pitch - $edge))}]
-    }
-    set score [expr {min($clearance, $::pad) - abs($offset - $centred) / 100}]
-    if {$score > $best_score} {
-      set best $offset
-      set best_score $score
-    }
-  }
-  return [list $count $best]
-}
-lassign [bump_offset $width [expr {[$region_box xMax] / double($dbu)}]] columns bump_x0
-lassign [bump_offset $height [expr {[$region_box yMin] / double($dbu)}]] rows bump_y0
+set bump_x0 13.5
+set bump_y0 27.5
+set columns [expr {int(($width - $pad) / $bump_pitch) + 1}]
+set rows [expr {int(($height - $pad) / $bump_pitch) + 1}]
 set bumps {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {

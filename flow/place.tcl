@@ -2,11 +2,62 @@ set stage_input 2_pdn
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
 
-# first placement, pins again on their sides once the cells have settled
+# first placement, for the stitching
 set density 0.60
 global_placement -skip_io -density $density
-constrain_pin_sides
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Pins of release 1.0.1: each pin that the pin placer placed is moved to
+# its centre in that release's pin map, with the placer's depth and width
+# for the layer and its status PLACED, since FIXED pins would change the
+# final DEF. The pass-through pins, which the floorplan fixed, stay.
+set pin_sizes {M4 {0.084 0.024} M6 {0.069 0.032}}
+set frozen_pins [dict create]
+set pin_map [open $flow_dir/frozen/pin_map.csv]
+while {[gets $pin_map line] >= 0} {
+  if {[string match #* $line] || [string match port,* $line]} {
+    continue
+  }
+  lassign [split $line ,] port direction side layer x y
+  if {$side eq "bumps"} {
+    continue
+  }
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "place: $port of the frozen pin map is not a port of the design"
+  }
+  dict set frozen_pins $port [list $side $layer $y]
+}
+close $pin_map
+
+set die [$block getDieArea]
+set frozen 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  set statuses [lmap pin $pins {$pin getPlacementStatus}]
+  if {[$bterm getSigType] in {POWER GROUND} || [lsearch -not -exact $statuses PLACED] >= 0} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $frozen_pins $name]} {
+    error "place: $name has no place in the frozen pin map"
+  }
+  lassign [dict get $frozen_pins $name] side layer y
+  if {$side ni {west east} || ![dict exists $pin_sizes $layer]} {
+    error "place: $name is on the $side edge on $layer in the frozen pin map, where the pin placer puts no pin"
+  }
+  lassign [dict get $pin_sizes $layer] depth pin_width
+  set depth [expr {round($depth * $dbu)}]
+  set half [expr {round($pin_width * $dbu) / 2}]
+  set y [expr {round($y * $dbu)}]
+  set x [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $depth}]
+  foreach pin $pins {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[$block getTech] findLayer $layer] $x [expr {$y - $half}] [expr {$x + $depth}] [expr {$y + $half}]
+  $pin setPlacementStatus PLACED
+  incr frozen
+}
+puts "place: $frozen pins placed from the frozen pin map"
 
 # chains by location, then the placement that counts
 stitch_scan_chains
