@@ -41,6 +41,7 @@ module lane_rate_monitor;
       bit command;
       bit hit_stall;
       bit parser_idle;
+      bit take;
       bit window;
 
       // Every value read here is the one of the cycle that this edge ends, since the
@@ -48,6 +49,7 @@ module lane_rate_monitor;
       window = grep_engine_tb.u_memory.first_chunk_beat_time >= 0 && !grep_engine_tb.u_hits.done;
       advance = grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.go || grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.end_go;
       command = grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.current_valid;
+      take = grep_engine_tb.dut.g_lane[l].u_lane.command_valid && grep_engine_tb.dut.g_lane[l].u_lane.command_ready;
       hit_stall = grep_engine_tb.dut.g_lane[l].u_lane.hit_valid && !grep_engine_tb.dut.g_lane[l].u_lane.hit_ready
                   && grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.group_block;
       parser_idle = !grep_engine_tb.dut.g_lane[l].u_lane.half_valid && !grep_engine_tb.dut.g_lane[l].u_lane.command_valid
@@ -77,11 +79,9 @@ module lane_rate_monitor;
         lane_state[l].push_back(state);
         reads[l] += grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.read_grant;
         writes[l] += grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.write_grant;
-        if (grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.queue_push
-            && grep_engine_tb.dut.g_lane[l].u_lane.command_kind != 2'd0)
+        if (take && grep_engine_tb.dut.g_lane[l].u_lane.command_kind != 2'd0)
           sequences[l]++;
-        if (grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.queue_push
-            && grep_engine_tb.dut.g_lane[l].u_lane.command_kind == 2'd1 && !grep_engine_tb.dut.g_lane[l].u_lane.command_near)
+        if (take && grep_engine_tb.dut.g_lane[l].u_lane.command_kind == 2'd1 && !grep_engine_tb.dut.g_lane[l].u_lane.command_near)
           far_matches[l]++;
         if (grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.go) begin
           decoded[l] += grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.total_step;
@@ -111,6 +111,13 @@ module lane_rate_monitor;
       if (grep_engine_tb.dut.g_lane[l].u_lane.u_copy_engine.end_go)
         ended++;
     end
+
+    lane_decode_monitor #(.LANE(l)) u_decode (
+      .read_wait(stall_read[l]),
+      .output_cycles(output_cycles[l]),
+      .full_steps(full_steps[l]),
+      .decoded(decoded[l])
+    );
   end
 
   // the end record's cycle closes the window, as in the bench
