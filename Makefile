@@ -49,6 +49,9 @@ include scripts/power.mk
 include scripts/rate.mk
 include scripts/trials.mk
 
+# directed lane cases at block boundaries and on bad offsets
+include scripts/directed.mk
+
 # the floorplan of release 1.0.1, held fixed
 include scripts/frozen.mk
 
@@ -350,7 +353,11 @@ check-lane-trials:
 	@$(MAKE) --no-print-directory lane-trials
 	@$(MAKE) --no-print-directory lane-trials-bad
 
-.PHONY: workload-record check-workload-record check-power check-lane-trials
+check-directed:
+	@$(MAKE) --no-print-directory directed
+	@$(MAKE) --no-print-directory directed-bad
+
+.PHONY: workload-record check-workload-record check-power check-lane-trials check-directed
 
 # $(call run_step,DIR,NAME,NEEDS,COMMAND,LAST LINE) runs one step and records
 # passed or failed in DIR/NAME.result. A step is failed when a step that it
@@ -383,7 +390,7 @@ endef
 # an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
 SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power lane-trials \
-  workload-record frozen-floorplan
+  workload-record frozen-floorplan directed
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
@@ -407,7 +414,7 @@ signoff-check-%:
 CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_STEPS := sources model records trials synthesis placement early equivalence placed-check placed-check-bad \
+CI_STEPS := sources model records trials directed synthesis placement early equivalence placed-check placed-check-bad \
   floorplan-check floorplan-check-bad
 
 $(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
@@ -428,6 +435,9 @@ ci-records:
 
 ci-trials:
 	$(call run_step,$(CI_DIR),trials,,$(MAKE) --no-print-directory check-lane-trials)
+
+ci-directed:
+	$(call run_step,$(CI_DIR),directed,,$(MAKE) --no-print-directory check-directed)
 
 ci-synthesis:
 	$(call run_step,$(CI_DIR),synthesis,,$(MAKE) --no-print-directory synth)
