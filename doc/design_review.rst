@@ -7,7 +7,8 @@ were given only the requirements and the plan. Each finding is a concrete case w
 through the plan. Severity S is serious and m minor. The last column names the bench
 run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the finding.
 A second reading of the plan added D1 to D3, a review of the signed-off layout
-added L1 to L7, and trials of a smaller lane on the released bench added W1 and W2.
+added L1 to L7, trials of a smaller lane on the released bench added W1 and W2, and
+the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +242,83 @@ added L1 to L7, and trials of a smaller lane on the released bench added W1 and 
        beat arrives at a full lane buffer (specification, Input buffer and fetch latency).
      - workload (``RATE`` lines, 994 cycles of input wait in 171,933);
        ``make lane-trials`` with its overrun assertion (runs/lane-trials.rst)
+   * - X1
+     - S
+     - Far reads issued earlier than the command queue read the wrong block or hang. A
+       block end waiting behind hit back-pressure with about 250 words written lets the
+       next block's far match to its words 3 and 4 pass the written check and copy the
+       old block's bytes. A last far match cut to the room left in its block but listed
+       with the token's length reads a stale word that heads the next block's queue. An
+       offset of 0, or one past the position, points at a word never written, and the
+       walk waits forever.
+     - List entries are made when the parser's command is taken, after its offset
+       checks and with its cut length, and keep command order. A block end entry leaves
+       the list only after the block end executes (specification, Block boundaries and
+       errors).
+     - ``make directed`` (held_end, cut_match, bad_offsets), on rtl/ and on each rate
+       trial in ``make lane-trials``; ``make directed-bad``
+   * - X2
+     - S
+     - A literal command that points into the input buffer instead of holding its bytes
+       reads a refilled slot: the parser frees a slot when it takes its last half, hit
+       back-pressure stops the copy engine, the refill lands at about cycle 66 and
+       three queued literal commands emit the next chunk's bytes.
+     - Lever not pursued. Literal commands keep their bytes.
+     - none needed while commands hold their bytes
+   * - X3
+     - S
+     - The headroom for new lane logic was taken as about 1,000 cells, while the
+       utilization check's own figures leave 205.7 um2 (0.41 point), about 500 scan
+       flops and no logic over three lanes. The specification's 16,110 um2 of cells gave
+       52.12%, against the 52.59% that the check reports, because it left out the well
+       taps.
+     - The specification states what utilization counts and derives the headroom
+       from the check's cell-area line. Each rate trial is costed in flops, cells,
+       area and the floorplan script's expected utilization.
+     - ``make lane-trials`` (runs/lane-trials.rst); utilization check on the final
+       layout (52.91% in release 1.1's development run, runs/lane-trials.rst)
+   * - X4
+     - S
+     - The floorplan script derived PD_LANE's south edge from the lane's area, so 150 to
+       200 um2 more lane area would have moved 22 or 27 data-in and fetch pins and, at
+       60.75 um, every bump by 0.5 um of the handed-off maps.
+     - PD_LANE's box, the pin map and the bump origin of release 1.0.1 are fixed data
+       of the layout scripts. The released RTL rebuilds to its final DEF (md5
+       62893f23), and the lane density is held to at most 60%.
+     - frozen-floorplan and utilization checks of ``make signoff``;
+       ``make check-frozen-floorplan-bad``, ``make check-lane-density-bad``
+   * - X5
+     - S
+     - A list entry made when the parser decodes the offset gains at most a match or a
+       cycle, because the parser stops at its next push while the command queue is
+       full, and a longer lead meets the written check and an in-order walk.
+     - The lead comes from command storage instead: two skid registers in front of the
+       command queue, with list entries made when the parser's command is taken. A
+       list entry at the offset decode, run once as a sizing run, gained 0.005 bytes a
+       cycle and was dropped.
+     - lane monitor's wait split and read leads (runs/lane-rate.rst); rate trials
+       (runs/lane-trials.rst)
+   * - m1
+     - m
+     - The copy engine's command-advance endpoints (``queue_count`` +27.0 ps,
+       ``current_source`` +29.5 ps at SS) are within 30 ps, and a third command per
+       output cycle would lengthen that chain.
+     - No third command. The skid is written from the parser's command and feeds the
+       queue's write port only, so the command advance logic is unchanged.
+     - placed timing of the adopted trial at SS beside release 1.0.1's
+       (runs/lane-trials.rst); sign-off of release 1.1
+   * - m2
+     - m
+     - The walk idled a cycle between far matches, and a block's first far matches
+       could wait behind a block end entry, and neither had a cause of its own.
+     - Both are causes of the lane monitor's wait split. The walk now takes its next
+       entry in the cycle of the last word.
+     - ``make lane-rate-monitor`` (runs/lane-rate.rst); ``make lane-rate-monitor-bad``
+   * - m3
+     - m
+     - The parser is busy about 91% of the decoding cycles that 6.3 allows on the lane
+       with the most blocks, and that lane's first chunks drain about 6.3 compressed
+       bytes a cycle.
+     - Parser load and input waits are measured by the lane monitor and by the bench's
+       ``RATE`` lines, not assumed.
+     - ``make lane-rate-monitor`` (runs/lane-rate.rst)

@@ -13,6 +13,10 @@ import sys
 
 sys.dont_write_bytecode = True
 
+# imported after the flag, so that no bytecode is left in scripts/
+import lane_monitor_figures
+import trial_estimate
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MONITOR = "tests/trials/history_port_monitor.sv"
 CELLS = "sim/asap7_cells.v"
@@ -66,7 +70,8 @@ def run_bench(command, source, log_path):
         text = log.read()
     # The monitors report from their final blocks, after the verdict, and the
     # simulator may close with a count of repeated warnings.
-    lines = [line for line in text.rstrip().splitlines() if not (line.startswith("TRIAL ") or TOOL_WARNING.match(line))]
+    lines = [line for line in text.rstrip().splitlines()
+             if not (line.startswith(("TRIAL ", "MONITOR ")) or TOOL_WARNING.match(line))]
     passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS"
     return passed, status, text
 
@@ -87,7 +92,13 @@ def run_trial(args):
     trial_dir = os.path.join(build, args.name)
     shutil.rmtree(trial_dir, ignore_errors=True)
     os.makedirs(trial_dir)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(trial_dir, "rtl"))
+    if args.rtl_revision:
+        archive = subprocess.run(["git", "-C", ROOT, "archive", args.rtl_revision, "rtl"], stdout=subprocess.PIPE)
+        if archive.returncode != 0:
+            fail("no rtl/ at %s" % args.rtl_revision)
+        subprocess.run(["tar", "-x", "-C", trial_dir], input=archive.stdout, check=True)
+    else:
+        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(trial_dir, "rtl"))
     for patch in args.patch:
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", trial_dir, "-i", os.path.join(ROOT, patch)],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -111,7 +122,8 @@ def run_trial(args):
     workload_text = ""
     for plusargs in runs:
         name = plusargs.replace("+", "").replace(" ", ",")
-        command = simulator + [bench["top"]] + sources + shlex.split(plusargs) + ["+period_ns=1"]
+        monitor = lane_monitor_figures.sources(ROOT) if plusargs == WORKLOAD else []
+        command = simulator + [bench["top"]] + sources + monitor + shlex.split(plusargs) + ["+period_ns=1"]
         passed, status, text = run_bench(command, source, os.path.join(trial_dir, name + ".log"))
         overruns += len(OVERRUN_LINE.findall(text))
         results.append({"run": name, "passed": passed, "exit": status})
@@ -122,6 +134,7 @@ def run_trial(args):
     summary = {
         "name": args.name,
         "bench": args.bench_revision or "work tree",
+        "rtl": args.rtl_revision or "work tree",
         "patches": args.patch,
         "runs": results,
         "bench_pass": all(result["passed"] for result in results),
@@ -158,6 +171,18 @@ def run_trial(args):
     else:
         faults.append(("rate", "the workload run gave no lane_bytes_per_cycle"))
 
+    # lane monitor of the workload run
+    summary["monitor"], monitor_faults = lane_monitor_figures.read(workload_text, lane_count(trial_dir))
+    faults += monitor_faults
+
+    # lane size and utilization from synthesis and the floorplan script
+    if args.estimate:
+        try:
+            summary["estimate"] = trial_estimate.estimate(os.path.join(trial_dir, "estimate"),
+                                                          os.path.join(trial_dir, "rtl"), lane_count(trial_dir))
+        except trial_estimate.EstimateError as error:
+            faults.append(("estimate", str(error)))
+
     summary["faults"] = [kind for kind, _ in faults]
     with open(os.path.join(trial_dir, "result.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
@@ -174,6 +199,13 @@ def run_trial(args):
     print("%s: lane_bytes_per_cycle %.3f, %.3f reads and %.3f writes a sequence over %d sequences" % (
         args.name, summary["rate"], summary["reads"] / summary["sequences"],
         summary["writes"] / summary["sequences"], summary["sequences"]))
+    print(lane_monitor_figures.describe(args.name, summary["monitor"]))
+    if args.estimate:
+        estimate = summary["estimate"]
+        print("%s: lane of %d flops and %d cells, %.0f um2 synthesized and %.0f um2 expected; expected utilization %.2f%%, "
+              "PD_LANE density %.2f%%" % (args.name, estimate["lane_flops"], estimate["lane_cells"],
+                                           estimate["lane_area_synthesized"], estimate["lane_area_expected"],
+                                           estimate["utilization_expected"], estimate["lane_density"]))
 
 
 def lane_count(trial_dir):
@@ -194,7 +226,8 @@ def print_summary(args):
             rows.append(json.load(handle))
 
     layout = "%-20s %6s %7s %10s %11s %10s %6s"
-    lines = ["bench: %s" % ", ".join(sorted(set(row["bench"] for row in rows)))]
+    lines = ["bench: %s, rtl: %s" % (", ".join(sorted(set(row["bench"] for row in rows))),
+                                      ", ".join(sorted(set(row.get("rtl", "work tree") for row in rows))))]
     lines.append(layout % ("trial", "rate", "margin", "reads/seq", "writes/seq", "sequences", "bench"))
     failed = False
     for row in rows:
@@ -206,6 +239,23 @@ def print_summary(args):
             row["name"], "%.3f" % row["rate"], "%+.3f" % (row["rate"] - RATE_TARGET),
             "%.3f" % (row["reads"] / row["sequences"]), "%.3f" % (row["writes"] / row["sequences"]),
             row["sequences"], "PASS"))
+    monitor_lines, complete = lane_monitor_figures.summary_lines(rows)
+    lines += monitor_lines
+    failed = failed or not complete
+
+    # lane size and expected utilization, where estimated
+    estimated = [row for row in rows if "estimate" in row]
+    if estimated:
+        layout = "%-20s %11s %11s %15s %14s %12s %13s"
+        lines.append("")
+        lines.append(layout % ("trial", "lane flops", "lane cells", "lane um2 synth", "lane um2 final",
+                               "utilization", "lane density"))
+        for row in estimated:
+            estimate = row["estimate"]
+            lines.append(layout % (
+                row["name"], estimate["lane_flops"], estimate["lane_cells"], "%.0f" % estimate["lane_area_synthesized"],
+                "%.0f" % estimate["lane_area_expected"], "%.2f%%" % estimate["utilization_expected"],
+                "%.2f%%" % estimate["lane_density"]))
     text = "\n".join(lines) + "\n"
     with open(os.path.join(args.build, "summary.txt"), "w") as handle:
         handle.write(text)
@@ -220,7 +270,10 @@ def main():
     parser.add_argument("--summary", action="store_true", help="print the table of finished trials")
     parser.add_argument("--patch", action="append", default=[], help="patch applied to the copy of rtl/")
     parser.add_argument("--bench-revision", default="", help="take the bench, its cases and design.json from this commit")
+    parser.add_argument("--rtl-revision", default="", help="take rtl/ from this commit before the patches")
     parser.add_argument("--workload-only", action="store_true", help="run only the workload run")
+    parser.add_argument("--estimate", action="store_true",
+                        help="also synthesize the patched sources and run the floorplan script's estimate")
     parser.add_argument("--expect", choices=["overrun", "stream"], help="pass only if the trial shows this fault")
     parser.add_argument("names", nargs="+", help="trial name, or names for --summary")
     args = parser.parse_args()
