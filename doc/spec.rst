@@ -115,17 +115,57 @@ Decode
 
 Each lane parses LZ4 sequences into a four-entry command queue, and a copy engine
 executes them. Decoded bytes come out at up to 8 per cycle, and one cycle can carry the
-end of one command and the start of the next. The history SRAM holds the decoded block
-as 256 words of 16 bytes and has one port, so match copies share it between reads and
-writes. The last 128 decoded bytes are held in flops, so a match whose source lies
-within them, overlapping copies included, needs no read. Farther sources are read ahead
-into a queue of four prefetched words, and the last word read is reused when the next
-match starts inside it, so a source in the previous log line is seldom read twice.
+end of one command and the start of the next. A command that the parser hands over while
+the queue is full waits in a skid of two registers in front of it, so the parser runs up
+to six commands ahead of the copy engine's current and following command. The history
+SRAM holds the decoded block as 256 words of 16 bytes and has one port, so match copies
+share it between reads and writes. The last 128 decoded bytes are held in flops, so a
+match whose source lies within them, overlapping copies included, needs no read. Farther
+sources are read ahead into a queue of four prefetched words, and the last word read is
+reused when the next match starts inside it, so a source in the previous log line is
+seldom read twice. With a window of 64 bytes release 1.0.1 gave 5.87 to 5.95 bytes per
+cycle, against 6.099 with 128 bytes, because history reads rise from 1.70 to 1.97 a
+sequence (runs/lane-trials.rst). The window must therefore stay at about 120 bytes or
+more.
+
+Far reads follow a prefetch list of four entries, one for each far match (offset over
+128) and each block end, in command order. An entry is made when the parser's command
+is taken, that is before the command enters the queue if it waits in the skid. The
+walk takes the list in order and reads the source words of one far match, one a cycle,
+while the word queue has room and only once the word has been written in the current
+block (``words_written``, cleared when the block end executes). It takes the next entry
+in the cycle in which it takes the last word of the match before, so the port sees no
+idle cycle between far matches. A block end entry leaves the list only after the copy
+engine has executed that block end, so no read of the next block starts early.
+
 Completed words wait in the flop window and are written when the port is free, so reads
-go first. With a window of 64 bytes the workload run gives 5.87 to 5.95 bytes per cycle,
-depending on when completed words take the port, against 6.099 with 128 bytes, because
-history reads rise from 1.70 to 1.97 a sequence (runs/lane-trials.rst). The window must
-therefore stay at about 120 bytes or more.
+go first until six words wait. From six on, the write takes the port in every cycle, and
+since at most one word completes a cycle, at most six completed words ever wait. The
+window holds eight words, so the copy engine's stall at seven waiting words (eight when
+the step crosses a word) is never reached. ``make backlog-proof`` proves the bound by
+k-induction on the copy engine alone, and ``make backlog-proof-bad`` shows that a bound
+of five fails.
+
+Block boundaries and errors
+---------------------------
+
+A far match enters the list only with the values that the parser pushes with its
+command. The parser checks the offset first (an offset of 0, or one past the position
+in the block, ends the block with an error and pushes no match), and it cuts a match
+that runs past the 4 KiB block to the room left, so the entry's last word comes from the
+cut length. Because entries keep command order and a block end entry waits for its
+execution, a read never uses the previous block's ``words_written``, even while a block
+end waits behind hit back-pressure and the parser has taken the next block's far
+matches. The word queue is empty when a block end executes, since every far match of the
+block has used its words by then. Abort and the flush after reset reset the lane, which
+clears the skid, the list and the word queue. BIST owns the history port only while the
+lanes are idle, and a lane is powered down only when idle, so neither meets a pending
+command or read.
+
+The directed lane cases (section Verification) hold a lane in each of these situations:
+a block end waiting with about 250 words written while the next block's far match to its
+words 3 and 4 is taken, a last far match cut to the 6 bytes left in its block, and
+offsets of 0 and past the position, each followed by a good block.
 
 Matching and hit release
 ------------------------
@@ -202,14 +242,21 @@ end one command and start the next (runs/lane-rate.rst). The output side therefo
 the lane rate, but only by 3%.
 
 The measured figure is the bench's ``lane_bytes_per_cycle`` (decoded bytes of all
-fetched blocks over LANES times the cycles from the first chunk beat to the end record),
-6.099 against the required 6.0, a margin of 1.6%. The bench's workload run breaks each
-lane's cycles down from the ports (``RATE`` lines). The lanes decode in 98.8% of their
-cycles, and fetch, lane assignment and column changes cost none. What holds the rate
-near 6.1 lies inside the decoding cycles: about 5,900 cycles a lane wait for far source
-words, and output steps of fewer than 8 bytes at command boundaries cost about 5,700
-more. A margin of 5% (6.3) needs about a third of the far-read waits removed, which
-changes the parser and copy engine (runs/lane-rate.rst).
+fetched blocks over LANES times the cycles from the first chunk beat to the end record).
+It must be at least 6.0, and the design holds 5% of margin on it, 6.3. The bench's
+workload run breaks each lane's cycles down from the ports (``RATE`` lines). The lanes
+decode in about 99% of their cycles, and fetch, lane assignment and column changes cost
+none, so the rate is set inside the decoding cycles, by waits for far source words and
+by output steps of fewer than 8 bytes at command boundaries.
+
+Release 1.0.1 gave 6.099. Its lanes waited for far source words in about 5,900 cycles
+each, mostly because the far match was not yet in the prefetch list, the parser being
+held by a full command queue in 6,353 cycles of the last lane, and because the walk
+idled a cycle between far matches (runs/lane-rate.rst). The two skid registers, the walk
+without its idle cycle and writes that wait for six completed words give 6.329 on the
+same workload, with 1.695 reads and 1.432 writes a sequence (runs/lane-trials.rst).
+About 4,300 cycles of the last lane still wait for far words and partial steps cost the
+equivalent of about 5,400. The figures of the signed-off design are in the README.
 
 Summary read path
 -----------------
@@ -601,7 +648,10 @@ RTL freeze
 
 The RTL is frozen as of commit b751baf, the last change that a bench run or a
 sign-off report called for (an abort after the end record is committed is ignored).
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test. The lane rate
+revision of release 1.1 (the command skid, the walk without its idle cycle and writes
+from six waiting words) is the one change since, for the margin that runs/lane-rate.rst
+found missing. It moved no pin, region or bump (section Fixed positions).
 
 Verification
 ============
@@ -641,6 +691,45 @@ The project's own netlist checks (scripts/) run on the final netlist: a scan shi
 through every chain, a four-state reset check of the control outputs, the isolation
 simulation through an off-on cycle with every PD_LANE cell's outputs and state unknown
 while the rail is off, and BIST of every macro.
+
+Directed lane cases
+-------------------
+
+The directed lane cases hold one lane at the block boundaries and bad offsets that its
+far source reads must survive (section Block boundaries and errors). They are generated
+by ``python3 -m model.directed_cases`` into tests/directed/ and run on a lane-level
+testbench, because the top-level testbench cannot keep a lane's block end waiting while
+the same lane takes its next block. A checker bound into the lane compares the decoded
+stream at the copy engine's group output with the model, block by block, requires each
+case's situation to be reached, and requires the lane idle at the end with its word
+queue and prefetch list empty. Every hit entry is compared with the model's records, and
+a lane that is not idle after 50,000 cycles fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Situation
+     - Checked
+   * - held_end
+     - the end of a block of 4,000 bytes waits behind hit back-pressure with 250 words
+       written, while the next block, in the same lane, queues a far match from its
+       words 3 and 4
+     - the situation is seen, and the next block's bytes come from its own words
+   * - cut_match
+     - the last far match of a block is cut from 60 and from 300 bytes to the 6 bytes
+       left, once with its end held, each followed by a block whose first far match
+       reads its words 0 and 1
+     - both cut matches are executed, and no word of the cut match heads the next
+       block's word queue
+   * - bad_offsets
+     - a match of offset 0, and one of offset 300 at byte 196, each parsed while the
+       end of a held block waits
+     - errors 1 and 2 are reported, the walk ends, and the next block decodes
+
+``make directed`` runs the cases on rtl/ and ``make directed DIRECTED_RTL=FOLDER`` on a
+patched copy in FOLDER/rtl. ``make directed-bad`` must see held_end fail with a walk
+that takes a block end entry before the end executes.
 
 Mutants that no legal stimulus shows
 ------------------------------------
