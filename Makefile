@@ -55,6 +55,9 @@ include scripts/directed.mk
 # the floorplan of release 1.0.1, held fixed
 include scripts/frozen.mk
 
+# proof of the copy engine's write backlog bound
+include scripts/formal.mk
+
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
@@ -357,7 +360,11 @@ check-directed:
 	@$(MAKE) --no-print-directory directed
 	@$(MAKE) --no-print-directory directed-bad
 
-.PHONY: workload-record check-workload-record check-power check-lane-trials check-directed
+check-backlog:
+	@$(MAKE) --no-print-directory backlog-proof
+	@$(MAKE) --no-print-directory backlog-proof-bad
+
+.PHONY: workload-record check-workload-record check-power check-lane-trials check-directed check-backlog
 
 # $(call run_step,DIR,NAME,NEEDS,COMMAND,LAST LINE) runs one step and records
 # passed or failed in DIR/NAME.result. A step is failed when a step that it
@@ -390,7 +397,7 @@ endef
 # an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
 SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power lane-trials \
-  workload-record frozen-floorplan directed
+  workload-record frozen-floorplan directed backlog
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
@@ -414,7 +421,7 @@ signoff-check-%:
 CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-CI_STEPS := sources model records trials directed synthesis placement early equivalence placed-check placed-check-bad \
+CI_STEPS := sources model records trials directed backlog synthesis placement early equivalence placed-check placed-check-bad \
   floorplan-check floorplan-check-bad
 
 $(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
@@ -438,6 +445,9 @@ ci-trials:
 
 ci-directed:
 	$(call run_step,$(CI_DIR),directed,,$(MAKE) --no-print-directory check-directed)
+
+ci-backlog:
+	$(call run_step,$(CI_DIR),backlog,,$(MAKE) --no-print-directory check-backlog)
 
 ci-synthesis:
 	$(call run_step,$(CI_DIR),synthesis,,$(MAKE) --no-print-directory synth)

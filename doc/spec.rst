@@ -745,10 +745,11 @@ against the unmutated design, and none changed a port.
      - Why no test shows it
    * - lane_copy_engine, ``word_reach > 16`` with bit 0 inverted
      - The comparison is used only when seven completed words wait for the SRAM, a state
-       that cannot be reached: while four or more wait, the write takes the port every
-       cycle and at most one word completes per cycle. A k-induction proof of at most
-       four waiting words passes on the module alone, and the same proof of at most
-       three fails.
+       that cannot be reached: while six or more wait, the write takes the port every
+       cycle and at most one word completes per cycle. ``make backlog-proof`` proves at
+       most six waiting words by k-induction on the module alone, and ``make
+       backlog-proof-bad`` finds a trace to six. Release 1.0.1 took the port from four
+       words, with the same argument for a bound of four.
    * - lane_input_buffer, bit 2 of the response byte count stuck at 0
      - Only the last beat of a response may be partial, so the count before the last
        beat is always a multiple of 32.
