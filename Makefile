@@ -475,7 +475,7 @@ ci-floorplan-check-bad: ci-placement
 
 tools-present:
 	@missing=""; \
-	for command in $(TOOL_COMMANDS) signoff python3 perl; do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	for command in $(TOOL_COMMANDS) $(FORMAL_TOOLS) signoff python3 perl patch git; do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
 	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "no ASAP7 platform under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
 
