@@ -141,10 +141,12 @@ engine has executed that block end, so no read of the next block starts early.
 Completed words wait in the flop window and are written when the port is free, so reads
 go first until six words wait. From six on, the write takes the port in every cycle, and
 since at most one word completes a cycle, at most six completed words ever wait. The
-window holds eight words, so the copy engine's stall at seven waiting words (eight when
+window holds eight words, so the copy engine's stall at eight waiting words (seven when
 the step crosses a word) is never reached. ``make backlog-proof`` proves the bound by
-k-induction on the copy engine alone, and ``make backlog-proof-bad`` shows that a bound
-of five fails.
+k-induction at depth 1 on the copy engine alone, with every input free and reset in the
+first cycle. ``make backlog-proof-bad`` requires the proof of five to fail on a base
+case trace, found in cycle 14. That trace uses literal counts that the parser never
+sends, so it shows the bound tight for the module alone, not for legal traffic.
 
 Block boundaries and errors
 ---------------------------
