@@ -69,6 +69,7 @@ unset_dont_use [get_lib_cells */HB*]
 
 # domains
 set lane_pattern {^g_lane\\?\[([0-9]+)\\?\][./]u_lane[./]}
+set lane_gate_pattern {^g_lane\\?\[([0-9]+)\\?\][./]u_lane_cg[./]}
 set clamp_pattern {[./]u_clamp[./]}
 
 proc lane_index {name} {
@@ -293,6 +294,24 @@ proc settle_domain_cells {} {
         }
         incr moved
       }
+    }
+  }
+
+  # The lanes' clock gates are PD_LANE elements of the power intent, but they
+  # join the domain above only where placement left them inside the region.
+  # One left outside joins all the same and is moved just inside the region.
+  foreach inst [$::block getInsts] {
+    if {![regexp $::lane_gate_pattern [$inst getName]] || [in_lane_group $inst]} {
+      continue
+    }
+    $group addInst $inst
+    incr joined
+    lassign [inst_center $inst] x y
+    if {![inside_lane_region $x $y]} {
+      set box [$inst getBBox]
+      set new_x [expr {min(max([$box xMin], [$region_box xMin]), [$region_box xMax] - 2 * [$box getDX])}]
+      set new_y [expr {min(max([$box yMin], [$region_box yMin] + 2 * [$box getDY]), [$region_box yMax] - 2 * [$box getDY])}]
+      $inst setLocation $new_x $new_y
     }
   }
   puts "domains: $joined cells joined PD_LANE, $moved always-on cells moved out of it"
