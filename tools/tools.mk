@@ -51,9 +51,9 @@ $(BUILD)/syn/%.inputs: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
 $(BUILD)/syn/%.synth.v: $(BUILD)/syn/%.inputs
 	rm -rf $(@D)/hints
 	@echo "synthesis of $(TOP): unit count build, log in $(@D)/units.log"
-	@$(SYNTH_ENV) SYNTH_UNITS_ONLY=1 $(GATESYN) tools/synth.tcl > $(@D)/units.log 2>&1 || { tail -20 $(@D)/units.log; exit 1; }
+	@$(SYNTH_ENV) SYNTH_UNITS_ONLY=1 $(GATESYN) tools/synth.tcl > $(@D)/units.log 2>&1 || { tail -20 $(@D)/units.log; echo "synthesis: FAIL: the unit count build stopped, see $(@D)/units.log"; exit 1; }
 	@echo "synthesis of $(TOP): netlist build, log in $(@D)/synth.log"
-	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; echo "synthesis: FAIL: the netlist build stopped, see $(@D)/synth.log"; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log || true
 	@cat $(@D)/units.txt $(@D)/flavours.txt
 	@grep "^worst\|^total" $(@D)/results.txt
@@ -72,7 +72,8 @@ EQ_DROP_SCAN_OUT = s{(module\s+$(TOP)\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $
 
 define run_eqcheck
 	cd $$(realpath $(@:.pass=)) && timeout 4000 $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -1 run.log; echo "eqcheck exit $$status"; test $$status -eq 0
+	  status=$$?; tail -1 run.log; echo "eqcheck exit $$status"; \
+	  [ $$status -eq 0 ] || { echo "equivalence: FAIL: the proof in $(@:.pass=) ended with exit $$status, see run.log there"; exit 1; }
 	touch $@
 endef
 
@@ -82,7 +83,8 @@ $(BUILD)/eq/syn/%.inputs: $(BUILD)/syn/%.v $(RTL_FILES) tools/eqcheck.yaml FORCE
 $(BUILD)/eq/syn/%.pass: $(BUILD)/eq/syn/%.inputs
 	rm -rf $(BUILD)/eq/syn/$* && mkdir -p $(BUILD)/eq/syn/$*/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(BUILD)/eq/syn/$*/in/ref.findings -o $(BUILD)/eq/syn/$*/in/ref.v $(RTL_FILES) > $(BUILD)/eq/syn/$*/ref.log 2>&1
+	  --findings $(BUILD)/eq/syn/$*/in/ref.findings -o $(BUILD)/eq/syn/$*/in/ref.v $(RTL_FILES) > $(BUILD)/eq/syn/$*/ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/eq/syn/$*/ref.log; echo "equivalence: FAIL: the reference of the RTL was not written, see $(BUILD)/eq/syn/$*/ref.log"; exit 1; }
 	perl -0pe '$(EQ_DROP_SCAN_OUT)' $(BUILD)/syn/$*.v > $(BUILD)/eq/syn/$*/in/net.v
 	cp -al $(BUILD)/syn/hints $(BUILD)/eq/syn/$*/in/hints
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQ_LIBS)|' tools/eqcheck.yaml > $(BUILD)/eq/syn/$*/job.yaml
@@ -120,7 +122,8 @@ $(BUILD)/sim/bench.pass: $(BUILD)/sim/bench.inputs
 
 # place and route: $(call pnr_run,SCRIPT,LOG) runs one step
 PNR_THREADS := 4
-pnr_run = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+pnr_run = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null \
+  || { tail -20 $(2); echo "layout: FAIL: $(1) stopped, see $(2)"; exit 1; }
 
 # the placed design's own check, once for each mode's constraints
 .SECONDEXPANSION:
