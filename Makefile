@@ -74,7 +74,7 @@ FINAL_LEF := $(LAYOUT_DIR)/7_final.lef
 FINAL_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(LAYOUT_DIR)/7_final.$(corner).spef)
 
 view_run = $(PNR) -threads $(PNR_THREADS) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$(1).log 2>&1 \
-  || { tail -n 20 $(LAYOUT_DIR)/logs/views_$(1).log; exit 1; }
+  || { tail -n 20 $(LAYOUT_DIR)/logs/views_$(1).log; echo "views: FAIL: the $(1) view session failed, see $(LAYOUT_DIR)/logs/views_$(1).log"; exit 1; }
 
 $(FINAL_LEF).inputs: $(FINAL_DB) flow/views.tcl FORCE
 	$(call content_stamp,$(layout_version))
@@ -142,7 +142,7 @@ $(HANDOFF_SDC_WORK)/%.sdc: $(HANDOFF_SDC_WORK)/%.inputs
 	HANDOFF_MODE=$(call stem_mode,$*) HANDOFF_CORNER=$(call stem_corner,$*) HANDOFF_SDC_DIR=constraints \
 	  HANDOFF_NETLIST=$(FINAL_NETLIST) HANDOFF_SPEF=$(call view_spef,$(call stem_corner,$*)) HANDOFF_OUT=$@ \
 	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
-	  || { tail -n 20 $(@:.sdc=.log); exit 1; }
+	  || { tail -n 20 $(@:.sdc=.log); echo "handoff sdc: FAIL: the session writing $@ failed, see $(@:.sdc=.log)"; exit 1; }
 
 $(HANDOFF)/sdc/%.sdc: $(HANDOFF_SDC_WORK)/%.sdc
 	@mkdir -p $(@D)
@@ -186,7 +186,7 @@ define handoff_timing
 	@mkdir -p $(2)
 	CHECK_CORNER=$(1) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(call view_spef,$(1)) CHECK_REPORT_DIR=$(2) $(4) \
 	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_timing.tcl > $(3).run 2>&1 \
-	  && mv $(3).run $(3) || { tail -n 20 $(3).run; exit 1; }
+	  && mv $(3).run $(3) || { tail -n 20 $(3).run; echo "handoff timing: FAIL: the session for $(3) failed, see $(3).run"; exit 1; }
 endef
 
 $(HANDOFF_CHECK)/%.inputs: $$(HANDOFF)/sdc/$$*.sdc $(FINAL_NETLIST) $(FINAL_SPEFS) scripts/handoff_timing.tcl \
@@ -221,7 +221,8 @@ $(HANDOFF_CHECK)/view_%.log: $(LAYOUT_DIR)/7_final_%.lib $(FINAL_NETLIST) script
 	@mkdir -p $(HANDOFF_CHECK)/view_$*
 	CHECK_LIB=$< CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_CHECK)/view_$* CHECK_PORT_TIMING='$(HANDOFF_PORTS)' \
 	  CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.$*.sdc \
-	  $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $@.run 2>&1 && mv $@.run $@ || { tail -n 20 $@.run; exit 1; }
+	  $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $@.run 2>&1 && mv $@.run $@ \
+	  || { tail -n 20 $@.run; echo "handoff timing: FAIL: the session for the $* view failed, see $@.run"; exit 1; }
 
 # $(call compare_sdc,STEM,LOG) holds one hand-off session to its reference
 compare_sdc = python3 scripts/handoff_compare.py sdc --mode $(call stem_mode,$(1)) --corner $(call stem_corner,$(1)) --log $(2) \
@@ -232,12 +233,19 @@ compare_views = python3 scripts/handoff_compare.py liberty --tolerance $(HANDOFF
 HANDOFF_CHECK_LOGS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECK)/$(stem).log $(call reference_log,$(stem))) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECK)/ports.$(corner).log $(HANDOFF_CHECK)/view_$(corner).log)
 
+# The sessions run three at a time, and make lets the others finish after one
+# fails, so the reasons are repeated at the end.
 check-views-timing:
-	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_CHECK_LOGS)
-	@failed=0; \
-	$(foreach stem,$(HANDOFF_STEMS),$(call compare_sdc,$(stem),$(HANDOFF_CHECK)/$(stem).log) || failed=$$((failed + 1)); ) \
-	$(compare_views) $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).log) || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "check-views-timing: $$failed of $(words $(HANDOFF_STEMS) views) comparisons failed"; exit 1; fi
+	@mkdir -p $(HANDOFF_CHECK) && $(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_CHECK_LOGS) 2>&1 \
+	  | tee $(HANDOFF_CHECK)/sessions.log || { grep -h "^\(views\|handoff sdc\|handoff timing\): FAIL" $(HANDOFF_CHECK)/sessions.log \
+	  || echo "check-views-timing: FAIL: a session stopped without a reason, see $(HANDOFF_CHECK)/sessions.log"; exit 1; }
+	@failed=0; names=""; \
+	$(foreach stem,$(HANDOFF_STEMS),$(call compare_sdc,$(stem),$(HANDOFF_CHECK)/$(stem).log) \
+	  || { failed=$$((failed + 1)); names="$$names $(stem)"; }; ) \
+	$(compare_views) $(foreach corner,$(VIEW_CORNERS),--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).log) \
+	  || { failed=$$((failed + 1)); names="$$names views"; }; \
+	if [ $$failed -ne 0 ]; then \
+	  echo "check-views-timing: FAIL, $$failed of $(words $(HANDOFF_STEMS) views) comparisons failed:$$names (see their FAIL lines)"; exit 1; fi
 
 # The same checks on four faulty inputs, which they must refuse: lanes_off's ff
 # constraints with the apb inputs arriving 50 ps early, func's ss constraints
@@ -274,7 +282,7 @@ check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.ff.sdc $(HANDOFF)/sdc/func.ss.s
 	awk -f tests/bad/view_without_hit_arcs.awk $(LAYOUT_DIR)/7_final_ss.lib > $(HANDOFF_BAD)/view/7_final_ss.lib
 	CHECK_LIB=$(HANDOFF_BAD)/view/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/view \
 	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF)/sdc/func.ss.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl > $(HANDOFF_BAD)/view.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_BAD)/view.log; exit 1; }
+	  || { tail -n 20 $(HANDOFF_BAD)/view.log; echo "handoff timing: FAIL: the session for the view without hit arcs failed, see $(HANDOFF_BAD)/view.log"; exit 1; }
 	@if $(compare_views) --view ss=$(HANDOFF_BAD)/view.log > $(HANDOFF_BAD)/view.compare; then \
 	  echo "the view check passed tests/bad/view_without_hit_arcs.awk"; exit 1; \
 	elif grep -q "^FAIL  ss view hit_tdata\[0\] max: no arc" $(HANDOFF_BAD)/view.compare; then \
@@ -286,7 +294,8 @@ check-views-timing-bad: $(HANDOFF)/sdc/lanes_off.ff.sdc $(HANDOFF)/sdc/func.ss.s
 	@! cmp -s $(HANDOFF)/sdc/func.ss.sdc $(HANDOFF_BAD)/derate/func.ss.sdc || { echo "view_derates_unity.awk changed nothing"; exit 1; }
 	CHECK_LIB=$(LAYOUT_DIR)/7_final_ss.lib CHECK_NETLIST=$(FINAL_NETLIST) CHECK_WORK_DIR=$(HANDOFF_BAD)/derate \
 	  CHECK_PORT_TIMING='$(HANDOFF_PORTS)' CHECK_DERATE_SDC=$(HANDOFF_BAD)/derate/func.ss.sdc $(STA) -no_splash -exit scripts/handoff_liberty.tcl \
-	  > $(HANDOFF_BAD)/derate.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/derate.log; exit 1; }
+	  > $(HANDOFF_BAD)/derate.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_BAD)/derate.log; echo "handoff timing: FAIL: the session for the unit derates failed, see $(HANDOFF_BAD)/derate.log"; exit 1; }
 	@if $(compare_views) --view ss=$(HANDOFF_BAD)/derate.log > $(HANDOFF_BAD)/derate.compare; then \
 	  echo "the view check passed tests/bad/view_derates_unity.awk"; exit 1; \
 	elif grep -q "^FAIL  ss view hit_tdata\[0\] max: " $(HANDOFF_BAD)/derate.compare; then \
@@ -308,7 +317,10 @@ equivalence: $(patsubst $(BUILD)/%.v,$(BUILD)/eq/%.pass,$(EQ_NETLIST))
 # design; sign-off's early run judges that mode.
 CHECK_MODES := func scan_shift
 check-placed: $(foreach mode,$(CHECK_MODES),$(BUILD)/check/$(notdir $(PLACE_DB:.odb=)).$(mode).placed)
-	@grep -h "^check_placed: PASS" $(foreach mode,$(CHECK_MODES),$(BUILD)/check/$(notdir $(PLACE_DB:.odb=)).$(mode).log) | cut -c 1-160
+	@logs="$(foreach mode,$(CHECK_MODES),$(BUILD)/check/$(notdir $(PLACE_DB:.odb=)).$(mode).log)"; \
+	grep -h "^check_placed: PASS" $$logs | cut -c 1-160; \
+	[ "$$(cat $$logs | grep -c "^check_placed: PASS")" = $(words $(CHECK_MODES)) ] \
+	  || { echo "check-placed: FAIL, $$logs do not hold one PASS line each"; exit 1; }
 
 # the same check on constraints with a misspelt port, which it must refuse
 check-placed-bad: $(PLACE_DB) scripts/check_placed.tcl tests/bad/misspelled_port.sdc
@@ -349,7 +361,8 @@ check-workload-record: $(BUILD)/sim/bench.pass
 
 # sign-off's own checks of the power table and the trials, by their names in make signoff
 check-power:
-	@$(MAKE) --no-print-directory -j 3 power-modes
+	@mkdir -p $(POWER_DIR) && $(MAKE) --no-print-directory -j 3 power-modes 2>&1 | tee $(POWER_DIR)/parallel.log \
+	  $(call power_reasons,$(POWER_DIR)/parallel.log)
 	@$(MAKE) --no-print-directory power-modes-bad
 
 check-lane-trials:
@@ -369,14 +382,26 @@ check-backlog:
 # $(call run_step,DIR,NAME,NEEDS,COMMAND,LAST LINE) runs one step and records
 # passed or failed in DIR/NAME.result. A step is failed when a step that it
 # needs did not pass, when it times out, or when LAST LINE is given and the
-# last line of its log does not start with it.
+# last line of its log does not start with it. The log of a step that ended
+# with an error gets its reason as the last line, since make's own lines about
+# the failed recipe come after the reason: the last line that is not make's,
+# the time-out, or the exit status where the step printed nothing.
 STEP_TIMEOUT := 10800
+make_noise := ^make(\[[0-9]+\])?: (\*\*\* (\[.*\] (Error [0-9]+|Terminated|Killed|Interrupt)|Deleting (intermediate )?file|Waiting for unfinished jobs)|Target .* not remade because of errors)
 define run_step
 	@mkdir -p $(1); log=$(1)/$(2).log; start=$$(date +%s); missing=""; \
 	for need in $(3); do grep -qx passed $(1)/$$need.result 2>/dev/null || missing="$$missing $$need"; done; \
 	if [ -n "$$missing" ]; then echo "not run, since$$missing did not pass" > $$log; verdict=failed; \
-	elif timeout $(STEP_TIMEOUT) $(4) > $$log 2>&1 && { [ -z '$(5)' ] || tail -n 1 $$log | grep -q '^$(5)'; }; then verdict=passed; \
-	else verdict=failed; fi; \
+	else timeout $(STEP_TIMEOUT) $(4) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && { [ -z '$(5)' ] || tail -n 1 $$log | grep -q '^$(5)'; }; then verdict=passed; \
+	  else verdict=failed; \
+	    if [ $$status -eq 124 ]; then echo "$(2): FAIL: stopped after $(STEP_TIMEOUT) s" >> $$log; \
+	    elif [ $$status -ne 0 ] && { [ ! -s $$log ] || tail -n 1 $$log | grep -qE '$(make_noise)'; }; then \
+	      reason=$$(grep -vE '$(make_noise)' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+	      echo "$${reason:-$(2): FAIL: exit $$status with no message}" >> $$log; \
+	    fi; \
+	  fi; \
+	fi; \
 	echo $$verdict > $(1)/$(2).result; \
 	printf '%-20s %-7s %5d s  %s\n' $(2) $$verdict $$(( $$(date +%s) - start )) "$$(tail -n 1 $$log | cut -c 1-100)"
 endef
@@ -435,7 +460,7 @@ ci-sources:
 	$(call run_step,$(CI_DIR),sources,,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY))
 
 ci-model:
-	$(call run_step,$(CI_DIR),model,,python3 -m unittest model.test_model)
+	$(call run_step,$(CI_DIR),model,,python3 -m model.test_model)
 
 ci-records:
 	$(call run_step,$(CI_DIR),records,,$(MAKE) --no-print-directory check-workload-record)

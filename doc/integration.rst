@@ -814,7 +814,11 @@ run of commit 18c3c36 (runs/release-1.0.1.rst), and equal those of a development
 e0a5dc3. Its four simulations and six timing sessions took 21 minutes three jobs at a
 time, with about 2 GB per process. ``make power-modes-bad`` runs the table step on two faulty copies of the
 typical peak report (the design section removed, and one instance raised by 1% of the
-total) and passes only when the step refuses both.
+total) and passes only when the step refuses each for that fault. It then replays the
+run's logs through the parallel stages with the peak window's simulation failing, and
+passes only when the last line of the output names that simulation. When one of the
+three jobs fails, make lets the other two finish, so ``make check-power`` repeats the
+failed jobs' reasons at the end of its output.
 
 The following are not modelled:
 

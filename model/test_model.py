@@ -347,4 +347,11 @@ class WorkloadRecordTest(unittest.TestCase):
 
 
 if __name__ == "__main__":
-    unittest.main()
+    # the closing line names the tests that failed
+    result = unittest.main(exit=False).result
+    failed = [test.id().split(".", 1)[-1] for test, _ in result.failures + result.errors]
+    failed += [test.id().split(".", 1)[-1] for test in result.unexpectedSuccesses]
+    if failed or not result.testsRun:
+        print("model: FAIL, %d of %d tests failed: %s" % (len(failed), result.testsRun, ", ".join(failed) or "no test ran"),
+              file=sys.stderr)
+        sys.exit(1)

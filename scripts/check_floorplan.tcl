@@ -9,12 +9,14 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 set failures 0
+set failed {}
 proc verdict {name ok detail} {
   if {$ok} {
     puts "check $name: PASS $detail"
   } else {
     puts "check $name: FAIL $detail"
     incr ::failures
+    lappend ::failed $name
   }
 }
 
@@ -43,6 +45,7 @@ set core [$block getCoreArea]
 set region [$block findRegion PD_LANE]
 if {$region eq "NULL"} {
   verdict region 0 "no PD_LANE region"
+  puts "check_floorplan: FAIL, $::env(CHECK_DB) has no PD_LANE region, so no other check ran"
   exit 1
 }
 set region_box [lindex [$region getBoundaries] 0]
@@ -525,7 +528,7 @@ verdict routing_layers [expr {$ok && $unread eq "" && $high_wires == 0 && [lleng
   "settings [expr {$ok ? "M2-M7" : "changed"}], $high_wires signal shapes above M7, [llength [lsort -unique $power_layers]] non-supply nets on M8 or M9$unread"
 
 if {$failures > 0} {
-  puts "check_floorplan: $failures checks failed"
+  puts "check_floorplan: FAIL, $failures checks failed on $::env(CHECK_DB): [join [lsort -unique $failed] {, }]"
   exit 1
 }
 puts "check_floorplan: all checks passed"

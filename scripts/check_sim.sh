@@ -23,7 +23,7 @@ fail() {
 check_dir=${CHECK_DIR:-build/checks}
 out=$check_dir/$run
 rm -rf "$out"
-mkdir -p "$out"
+mkdir -p "$out" || fail "cannot make $out"
 
 # kit cell models: the kit ships RVT models only, so LVT and SLVT twins are
 # made by renaming at run time, outside the repository
@@ -32,11 +32,13 @@ models=$check_dir/cells
 if [ "$design" != rtl ]; then
   [ -f "$design" ] || fail "netlist $design not found"
   [ -d "$kit" ] || fail "kit cell models not found in $kit"
-  mkdir -p "$models"
+  mkdir -p "$models" || fail "cannot make $models"
   for flavour in L SL; do
     if [ ! -s "$models/asap7_$flavour.v" ]; then
-      sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit"/asap7sc7p5t_*.v "$kit/empty.v" > "$models/asap7_$flavour.v.tmp"
-      mv "$models/asap7_$flavour.v.tmp" "$models/asap7_$flavour.v"
+      # the checks run side by side in make signoff, so each writes a copy of its own
+      sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit"/asap7sc7p5t_*.v "$kit/empty.v" > "$models/asap7_$flavour.v.$$" \
+        && mv "$models/asap7_$flavour.v.$$" "$models/asap7_$flavour.v" \
+        || fail "cannot write $models/asap7_$flavour.v from $kit"
     fi
   done
 fi
@@ -73,7 +75,7 @@ list=$out/files.f
     echo "$file"
   done
   echo "tests/netlist/$bench.sv"
-} > "$list"
+} > "$list" || fail "cannot write $list"
 
 # run
 log=$out/sim.log
@@ -81,9 +83,10 @@ echo "$run: $bench on $design"
 status=0
 timeout "${SIM_TIMEOUT:-3600}" $SIM_4STATE "$bench" -f "$list" "$@" > "$log" 2>&1 || status=$?
 grep -E "CHECK (PASS|FAIL)|error" "$log" | head -n 20 || true
+[ "$status" -ne 124 ] || fail "no verdict within ${SIM_TIMEOUT:-3600} s, see $log"
 [ "$status" -eq 0 ] || fail "simulator exit status $status, see $log"
 if grep -q "CHECK FAIL" "$log"; then
-  fail "see $log"
+  fail "$(grep "CHECK FAIL" "$log" | head -n 1 | cut -c 1-200), see $log"
 fi
 verdict=$(grep -E "CHECK (PASS|FAIL)" "$log" | tail -n 1)
 case "$verdict" in

@@ -66,7 +66,7 @@ BAD_NETLIST ?= $(CHECK_NETLIST)
 expect_failure = mkdir -p $(CHECK_DIR); log=$(CHECK_DIR)/$(1)-bad.txt; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) RUN_TAG=-bad $(2) > $$log 2>&1; then \
 	  echo "$(1) passed on a bad input"; exit 1; \
-	elif grep -q -E "CHECK FAIL|utilization: FAIL$$|vt share: FAIL$$" $$log; then \
+	elif grep -q -E "CHECK FAIL|utilization: FAIL, |vt share: FAIL, SLVT" $$log; then \
 	  echo "$(1) failed on its bad input, as it must:"; grep -m 3 -E "CHECK FAIL|: FAIL|%" $$log; \
 	else echo "$(1) could not run, see $$log"; exit 1; fi
 

@@ -48,7 +48,7 @@ directed: directed-cases
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	test $$failed -eq 0
+	[ $$failed -eq 0 ] || { echo "directed: FAIL, $$failed of $(words $(DIRECTED_CASES)) cases failed on $(DIRECTED_NAME), see their lines above"; exit 1; }
 
 # The checker must refuse a walk that takes a block end entry before the end
 # executes: held_end must then copy words of the block before.

@@ -30,7 +30,8 @@ frozen_check = python3 scripts/frozen_floorplan.py check --reference $(FROZEN_DI
 
 # the pin map is written again from the DEF, so that it cannot be stale
 frozen_pin_map = test -f $(FROZEN_DEF) || { echo "frozen-floorplan: FAIL, cannot run: $(FROZEN_DEF) not found"; exit 1; }; \
-	python3 flow/pin_map.py $(FROZEN_DEF) $(1) > /dev/null
+	python3 flow/pin_map.py $(FROZEN_DEF) $(1) > /dev/null \
+	  || { echo "frozen-floorplan: FAIL, cannot run: flow/pin_map.py could not write $(1) from $(FROZEN_DEF)"; exit 1; }
 
 check-frozen-floorplan:
 	@mkdir -p $(FROZEN_CHECK_DIR)

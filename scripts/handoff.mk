@@ -66,15 +66,20 @@ physical_maps = python3 $(physical_check) maps --def $(PHYSICAL_DEF) --pin-map $
 
 check-views-physical:
 	@mkdir -p $(PHYSICAL_DIR)
-	@status=0; \
-	$(call physical_lef_gds,$(PHYSICAL_LEF)) > $(PHYSICAL_DIR)/lef-gds.log 2>&1 || status=1; \
-	$(call physical_supplies,$(PHYSICAL_PG_NETLIST),$(PHYSICAL_UPF)) > $(PHYSICAL_DIR)/supplies.log 2>&1 || status=1; \
+	@stopped=""; \
+	$(call physical_lef_gds,$(PHYSICAL_LEF)) > $(PHYSICAL_DIR)/lef-gds.log 2>&1 || stopped="$$stopped lef-gds"; \
+	$(call physical_supplies,$(PHYSICAL_PG_NETLIST),$(PHYSICAL_UPF)) > $(PHYSICAL_DIR)/supplies.log 2>&1 || stopped="$$stopped supplies"; \
 	$(call physical_maps,$(PHYSICAL_PIN_MAP) --pin-map doc/pin_map.csv,$(PHYSICAL_BUMP_MAP)) \
-	  > $(PHYSICAL_DIR)/maps.log 2>&1 || status=1; \
+	  > $(PHYSICAL_DIR)/maps.log 2>&1 || stopped="$$stopped maps"; \
 	grep -h -v "^CHECK " $(PHYSICAL_DIR)/lef-gds.log $(PHYSICAL_DIR)/supplies.log $(PHYSICAL_DIR)/maps.log; \
-	echo "views-physical: $$(cat $(PHYSICAL_DIR)/*.log | grep -c '^check .*: PASS$$') passed, \
-	$$(cat $(PHYSICAL_DIR)/*.log | grep -c '^check .*: FAIL') failed"; \
-	exit $$status
+	passed=$$(cat $(PHYSICAL_DIR)/*.log | grep -c '^check .*: PASS$$'); \
+	failed=$$(cat $(PHYSICAL_DIR)/*.log | grep -c '^check .*: FAIL'); \
+	if [ -z "$$stopped" ]; then echo "views-physical: $$passed passed, $$failed failed"; exit 0; fi; \
+	names=$$(cat $(PHYSICAL_DIR)/*.log | grep '^check .*: FAIL' | sed 's/^check \([^:]*\):.*/\1/' | paste -s -d ';' | sed 's/;/; /g'); \
+	echo "views-physical: FAIL, $$passed passed, $$failed failed$${names:+: $$names}"; \
+	for name in $$stopped; do grep -q "^check .*: FAIL" $(PHYSICAL_DIR)/$$name.log \
+	  || echo "views-physical: FAIL: the $$name check stopped without a verdict, see $(PHYSICAL_DIR)/$$name.log"; done; \
+	exit 1
 
 # Each check once on a bad input from tests/bad, made from the good view by a
 # patch where the view is large. A case passes when the check fails on its own
@@ -91,7 +96,7 @@ expect_physical_faults = log=$(PHYSICAL_BAD_DIR)/$(1).log; \
 	[ $$missed -eq 0 ] || exit 1; \
 	echo "$(1): refused, as it must, with all $$(grep -c "^[^a-z]*expect: " $(3)) expected faults"
 
-patch_view = patch -s -r - -o - $(1) $(2) > $(3)
+patch_view = patch -s -r - -o - $(1) $(2) > $(3) || { echo "views-physical-bad: FAIL: $(2) does not apply to $(1)"; exit 1; }
 
 check-views-physical-bad:
 	@mkdir -p $(PHYSICAL_BAD_DIR)

@@ -19,6 +19,7 @@ class Verdict:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.first_failure = None
         self.largest = None
 
     def judge(self, good, text, quiet=False):
@@ -26,6 +27,7 @@ class Verdict:
             self.passed += 1
         else:
             self.failed += 1
+            self.first_failure = self.first_failure or text
         if not (good and quiet):
             print(f"{'pass' if good else 'FAIL'}  {text}")
 
@@ -37,6 +39,10 @@ class Verdict:
         text = f"{name}: {self.passed} passed, {self.failed} failed"
         if self.largest is not None:
             text += f", largest port-path difference {self.largest[0]:+.2f} ps ({self.largest[1]})"
+        if self.failed:
+            text += f"; FAIL, first: {self.first_failure}"
+        elif not self.passed:
+            text += "; FAIL, nothing was compared"
         print(text)
         return 0 if self.failed == 0 and self.passed > 0 else 1
 

@@ -261,7 +261,8 @@ def print_summary(args):
         handle.write(text)
     sys.stdout.write(text)
     if failed:
-        sys.exit(1)
+        names = [row["name"] for row in rows if row["faults"]]
+        fail("%s" % (("faults in " + ", ".join(names)) if names else "the lane monitor's figures are incomplete"))
 
 
 def main():

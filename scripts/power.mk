@@ -18,18 +18,20 @@ POWER_SIGNOFF_PEAK_MW := 52.2
 CLEAN_DIRS += $(POWER_DIR)
 
 # The final layout is read here and never rebuilt. The stamp holds its
-# checksums, so that a new layout reruns every step.
+# checksums, so that a new layout reruns every step. As with the layout's
+# stamps, each writer compares through a file of its own.
 $(POWER_DIR)/layout.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(POWER_NETLIST) $(POWER_DEF) $(call power_spef,ss) $(call power_spef,ff) > $@.new \
-	  || { rm -f $@.new; echo "power: the final layout is not built"; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$.new; \
+	sha256sum $(POWER_NETLIST) $(POWER_DEF) $(call power_spef,ss) $(call power_spef,ff) > $$new \
+	  || { rm -f $$new; echo "power: FAIL: the final layout is not built, see the files named above"; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 
 # The kit ships RVT models only, so the LVT and SLVT twins are made by renaming.
 $(POWER_DIR)/cells/asap7_%.v:
 	@mkdir -p $(@D)
-	sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g" $(POWER_CELL_MODELS)/asap7sc7p5t_*.v $(POWER_CELL_MODELS)/empty.v > $@.tmp
-	mv $@.tmp $@
+	sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g" $(POWER_CELL_MODELS)/asap7sc7p5t_*.v $(POWER_CELL_MODELS)/empty.v > $@.$$$$.tmp \
+	  && mv $@.$$$$.tmp $@ || { echo "power: FAIL: cannot write $@ from $(POWER_CELL_MODELS)"; exit 1; }
 
 $(POWER_DIR)/files.f: $(POWER_DIR)/layout.inputs $(POWER_BENCH_FILES) tests/power/power_activity.sv \
   $(POWER_DIR)/cells/asap7_L.v $(POWER_DIR)/cells/asap7_SL.v
@@ -42,7 +44,8 @@ $(POWER_DIR)/files.f: $(POWER_DIR)/layout.inputs $(POWER_BENCH_FILES) tests/powe
 define power_sim
 	$(call sim_activity,$(BENCH_TOP) power_activity,$(POWER_DIR)/$(1).saif.tmp,$(BENCH_TOP).dut,$(2)) \
 	  -f $(POWER_DIR)/files.f +test=workload +period_ns=1 $(3) > $(POWER_DIR)/$(1).log 2>&1 \
-	  || { tail -n 20 $(POWER_DIR)/$(1).log; exit 1; }
+	  || { status=$$?; tail -n 20 $(POWER_DIR)/$(1).log; \
+	    echo "power: FAIL: the workload run for $(1) ended with exit $$status, see $(POWER_DIR)/$(1).log"; exit 1; }
 endef
 
 # whole run: it passes, and its figures and events bound the windows
@@ -52,9 +55,10 @@ $(POWER_DIR)/whole.saif: $(POWER_DIR)/files.f
 
 # the windows are rewritten only when they change, to keep the runs that read them
 $(POWER_DIR)/windows.txt: $(POWER_DIR)/whole.saif scripts/power_table.py
-	python3 scripts/power_table.py windows $(POWER_DIR)/whole.log $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-	@grep -v '^#' $@
+	@new=$@.$$$$.new; \
+	python3 scripts/power_table.py windows $(POWER_DIR)/whole.log $$new || exit 1; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+	@grep -v '^#' $@ || { echo "power: FAIL: $@ holds no window"; exit 1; }
 
 # one run a window, stopped at its end and checked against the whole run
 window_bound = $(shell awk '$$1 == "$(1)" {print $$$(2)}' $(POWER_DIR)/windows.txt)
@@ -82,7 +86,7 @@ $(POWER_DIR)/reports/%.log: $(addprefix $(POWER_DIR)/,$(addsuffix .saif,$(POWER_
 	  POWER_SPEF=$(call power_spef,$(basename $*)) POWER_SDC=constraints/$(subst .,,$(suffix $*)).sdc \
 	  POWER_SCOPE=$(BENCH_TOP)/dut POWER_CASES='$(power_cases_$(subst .,,$(suffix $*)))' POWER_REPORT_DIR=$(@D) \
 	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/power_modes.tcl > $@.run 2>&1 \
-	  && mv $@.run $@ || { grep -v STA-1212 $@.run | tail -n 20; exit 1; }
+	  && mv $@.run $@ || { grep -v STA-1212 $@.run | tail -n 20; echo "power: FAIL: the $* timing session failed, see $@.run"; exit 1; }
 
 POWER_REPORTS = $(foreach corner,$(POWER_CORNERS),$(foreach case,$(POWER_WINDOWS) off,$(POWER_DIR)/reports/$(corner).$(case).rpt))
 
@@ -94,28 +98,57 @@ $(POWER_DIR)/power_table.rst: $(addprefix $(POWER_DIR)/reports/,$(addsuffix .log
 
 power-modes: $(POWER_DIR)/power_table.rst
 
-# The table step on two faulty copies of the typical peak report, which it
-# must refuse: one without its design section, one with an instance's power
-# raised by 1% of the design total.
-POWER_BAD := $(POWER_DIR)/bad
+# $(call power_reasons,LOG) ends a failed parallel run of the stages with the
+# reasons in its LOG. Make lets the other jobs finish after one fails, so
+# their lines and make's own would otherwise follow the reason.
+power_reasons = || { grep -h "^power\(_table\)\?: FAIL" $(1) \
+  || echo "power: FAIL: make power-modes stopped without a reason, see $(1)"; exit 1; }
 
-power-modes-bad: $(POWER_DIR)/power_table.rst tests/power/drop_design_section.awk tests/power/raise_instance.awk
+# The table step on two faulty copies of the typical peak report, which it
+# must refuse for that fault: one without its design section, one with an
+# instance's power raised by 1% of the design total. Then the parallel
+# stages on a replay of this run in which the peak window's run fails: the
+# last line must name that run.
+POWER_BAD := $(POWER_DIR)/bad
+POWER_REPLAY := $(POWER_BAD)/replay
+power_replay = $(MAKE) --no-print-directory -j 3 power-modes POWER_DIR=$(POWER_REPLAY) \
+  'sim_activity=sh tests/power/replay_run.sh $$(2)'
+
+power-modes-bad: $(POWER_DIR)/power_table.rst tests/power/drop_design_section.awk tests/power/raise_instance.awk \
+  tests/power/replay_run.sh
 	@rm -rf $(POWER_BAD)
 	@for fault in drop_design_section raise_instance; do \
-	  mkdir -p $(POWER_BAD)/$$fault; cp $(POWER_REPORTS) $(POWER_BAD)/$$fault/; \
-	  awk -f tests/power/$$fault.awk $(POWER_DIR)/reports/tt.peak.rpt > $(POWER_BAD)/$$fault/tt.peak.rpt; \
+	  case $$fault in \
+	    drop_design_section) reason="tt.peak.rpt: no 'design' section" ;; \
+	    raise_instance) reason="tt.peak.rpt: total power of the instances adds to" ;; \
+	  esac; \
+	  mkdir -p $(POWER_BAD)/$$fault && cp $(POWER_REPORTS) $(POWER_BAD)/$$fault/ \
+	    || { echo "power-modes-bad: FAIL: cannot copy the reports of $(POWER_DIR)/reports"; exit 1; }; \
+	  awk -f tests/power/$$fault.awk $(POWER_DIR)/reports/tt.peak.rpt > $(POWER_BAD)/$$fault/tt.peak.rpt \
+	    || { echo "power-modes-bad: FAIL: tests/power/$$fault.awk stopped on $(POWER_DIR)/reports/tt.peak.rpt"; exit 1; }; \
 	  if cmp -s $(POWER_DIR)/reports/tt.peak.rpt $(POWER_BAD)/$$fault/tt.peak.rpt; then \
-	    echo "$$fault.awk changed nothing"; exit 1; fi; \
+	    echo "power-modes-bad: FAIL: tests/power/$$fault.awk changed nothing"; exit 1; fi; \
 	  if python3 scripts/power_table.py table $(addprefix $(POWER_BAD)/$$fault/,$(notdir $(POWER_REPORTS))) \
 	    --def $(POWER_DEF) --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) --windows $(POWER_DIR)/windows.txt \
 	    --corners $(POWER_CORNERS) --signoff-peak-mw $(POWER_SIGNOFF_PEAK_MW) --output $(POWER_BAD)/$$fault/table.rst \
 	    > $(POWER_BAD)/$$fault.log 2>&1; then \
-	    echo "the table step passed tests/power/$$fault.awk"; exit 1; \
-	  elif grep -q "power_table: FAIL" $(POWER_BAD)/$$fault.log; then \
+	    echo "power-modes-bad: FAIL: the table step passed tests/power/$$fault.awk"; exit 1; \
+	  elif grep -q "^power_table: FAIL: .*/$$fault/$$reason" $(POWER_BAD)/$$fault.log; then \
 	    echo "the table step refused tests/power/$$fault.awk, as it must:"; cat $(POWER_BAD)/$$fault.log; \
 	  else \
-	    echo "the table step failed for another reason, see $(POWER_BAD)/$$fault.log"; exit 1; \
+	    echo "power-modes-bad: FAIL: the table step refused tests/power/$$fault.awk for another reason than" \
+	      "'$$reason', see $(POWER_BAD)/$$fault.log"; exit 1; \
 	  fi; \
 	done
+	@mkdir -p $(POWER_REPLAY); log=$(POWER_BAD)/replay.log; \
+	if ( POWER_REPLAY_FROM=$(POWER_DIR) POWER_REPLAY_FAIL=peak $(power_replay) 2>&1 | tee $(POWER_REPLAY)/parallel.log \
+	  $(call power_reasons,$(POWER_REPLAY)/parallel.log) ) > $$log 2>&1; then \
+	  echo "power-modes-bad: FAIL: the parallel stages passed a failed peak run"; exit 1; \
+	elif tail -n 1 $$log | grep -q "^power: FAIL: the workload run for peak ended with exit 1, "; then \
+	  echo "the parallel stages named the failed peak run last, as they must:"; tail -n 1 $$log | sed 's/^/  /'; \
+	  echo "power-modes-bad: all three faulty inputs refused"; \
+	else \
+	  echo "power-modes-bad: FAIL: the parallel stages did not name the failed peak run last, see $$log"; exit 1; \
+	fi
 
 .PHONY: power-modes power-modes-bad

@@ -12,8 +12,8 @@ lane-rate-monitor: $(RATE_DIR)/workload.log
 $(RATE_DIR)/workload.log: $(RTL_FILES) $(BENCH_FILES) $(RATE_MONITOR_FILES)
 	mkdir -p $(@D)
 	$(call rate_run,lane_rate_monitor,$(RATE_MONITOR_FILES)) > $@.part 2>&1
-	grep -q '^BENCH PASS' $@.part
-	grep -q '^MONITOR lane=0 ' $@.part
+	@grep -q '^BENCH PASS' $@.part || { echo "lane-rate-monitor: FAIL: the workload run did not pass, see $@.part"; exit 1; }
+	@grep -q '^MONITOR lane=0 ' $@.part || { echo "lane-rate-monitor: FAIL: no MONITOR lines in $@.part"; exit 1; }
 	mv $@.part $@
 
 # A third top counts one cycle of lane 1 twice in each split. The run must
@@ -23,7 +23,10 @@ lane-rate-monitor-bad:
 	if $(call rate_run,lane_rate_monitor lane_rate_miscount,$(RATE_MONITOR_FILES) tests/rate/lane_rate_miscount.sv) \
 	  > $(RATE_DIR)/miscount.log 2>&1; then \
 	  echo "lane-rate-monitor-bad: the monitor passed a miscounted split"; exit 1; fi
-	grep -q '^BENCH PASS' $(RATE_DIR)/miscount.log
-	test "$$(grep -c 'MONITOR FAIL' $(RATE_DIR)/miscount.log)" = 7
-	test "$$(grep -c 'MONITOR FAIL lane 1:' $(RATE_DIR)/miscount.log)" = 7
+	@grep -q '^BENCH PASS' $(RATE_DIR)/miscount.log \
+	  || { echo "lane-rate-monitor-bad: FAIL: the bench itself failed, see $(RATE_DIR)/miscount.log"; exit 1; }
+	@test "$$(grep -c 'MONITOR FAIL' $(RATE_DIR)/miscount.log)" = 7 \
+	  || { echo "lane-rate-monitor-bad: FAIL: not exactly 7 refused sums, see $(RATE_DIR)/miscount.log"; exit 1; }
+	@test "$$(grep -c 'MONITOR FAIL lane 1:' $(RATE_DIR)/miscount.log)" = 7 \
+	  || { echo "lane-rate-monitor-bad: FAIL: a refused sum is not lane 1's, see $(RATE_DIR)/miscount.log"; exit 1; }
 	grep 'MONITOR FAIL' $(RATE_DIR)/miscount.log

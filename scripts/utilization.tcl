@@ -107,7 +107,7 @@ foreach fault $faults {
   puts "utilization: FAIL: $fault"
 }
 if {[llength $faults] > 0} {
-  puts "utilization: FAIL"
+  puts "utilization: FAIL, [join $faults {; }] in [file tail $::env(CHECK_DEF)]"
   exit 1
 }
 puts "utilization: PASS"

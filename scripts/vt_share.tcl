@@ -47,7 +47,7 @@ set share [expr {100.0 * [dict get $count SL] / $total}]
 puts [format "vt share: %d cells, LVT %d, RVT %d, SLVT %d" $total [dict get $count L] [dict get $count R] [dict get $count SL]]
 puts [format "vt share: SLVT %.2f%% of cells, at most %.0f%% allowed" $share $limit]
 if {$share > $limit} {
-  puts "vt share: FAIL"
+  puts [format "vt share: FAIL, SLVT %.2f%% of the cells of %s, more than %.0f%%" $share [file tail $::env(CHECK_DEF)] $limit]
   exit 1
 }
 puts "vt share: PASS"
