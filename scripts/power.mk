@@ -11,9 +11,9 @@ POWER_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 POWER_CORNERS := ss tt ff
 POWER_WINDOWS := peak average idle
 
-# Sign-off's power over the peak window of release 1.0 (runs/release-1.0.rst),
-# which the table's peak is held against.
-POWER_SIGNOFF_PEAK_MW := 52.2
+# Sign-off's power over the peak window, as runs/signoff.csv records it for
+# the lane rate revision, which the table's peak is held against.
+POWER_SIGNOFF_PEAK_MW := 50.6
 
 CLEAN_DIRS += $(POWER_DIR)
 
