@@ -196,8 +196,8 @@ the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3.
      - runs/paths-signoff-4.rst (``make timing-paths``)
    * - L5
      - m
-     - The three lane chains hold 6,204 flops each against about 2,300 in the core
-       chains, and shift time follows the longest.
+     - The three lane chains hold 6,204 flops each (6,346 since release 1.1) against
+       about 2,300 in the core chains, and shift time follows the longest.
      - Kept: a chain that leaves PD_LANE must end through a clamp, and the design has one
        clamped scan output per lane, so no split of the lane flops shortens the longest
        chain. The specification gives the reason (Test, Scan).

@@ -11,10 +11,11 @@ Everything else is on the always-on rail VDD, and VSS is shared. The ports, regi
 and protocols are specified in the interface specification (doc/interface.rst), and the
 architecture in the engine specification (doc/spec.rst).
 
-Unless a row names another source, the figures below come from sign-off 4, the whole
-``signoff run`` on the layout of commit fdf5218 (runs/signoff-4.rst), which is also the
-release layout: sign-off 3 (commit 1a28a54), sign-off 4 and the release run all read a
-final DEF with the same checksum.
+These notes describe release 1.1, which revises the lane's copy engine for a higher lane
+rate. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
+positions, and the rest of the layout is new (final DEF checksum ed99f1dc). Unless a row
+names another source, the figures below come from the release 1.1 run, ``make signoff``
+on a clean checkout of commit ecc453d (runs/release-1.1.rst).
 
 Outline
 =======
@@ -279,7 +280,7 @@ included, passes an AND gate in PD_TOP (``g_lane[i].u_clamp``) that holds it at 
 ``lane_iso`` is high. The UPF names these gates as its isolation strategy on VDD.
 Signals into PD_LANE need no clamp.
 
-The supply netlist build/pnr/7_final_pg.v holds 103,330 instances. Each was compared
+The supply netlist build/pnr/7_final_pg.v holds 103,767 instances. Each was compared
 with the final DEF (its group PD_LANE, its region and its special nets) by
 ``make check-views-physical``, with this result:
 
@@ -290,7 +291,7 @@ with the final DEF (its group PD_LANE, its region and its special nets) by
      - Instances
      - Which
    * - VDD
-     - 18,957 cells, 8 macros
+     - 18,672 cells, 8 macros
      - PD_TOP logic and the summary banks
    * - VDD
      - 459
@@ -299,29 +300,29 @@ with the final DEF (its group PD_LANE, its region and its special nets) by
      - 3,627
      - tap cells outside PD_LANE
    * - VDD_LANE
-     - 75,708 cells, 3 macros
+     - 76,452 cells, 3 macros
      - cells and history SRAMs under ``g_lane[i].u_lane``
    * - VDD_LANE
-     - 222
-     - further members of the PD_LANE group: 219 cells named by number (clock-tree
+     - 200
+     - further members of the PD_LANE group: 197 cells named by number (clock-tree
        and repair buffers and gates that drive only lane cells) and the three lane
        clock gates ``g_lane[i].u_lane_cg.u_icg``
    * - VDD_LANE
      - 4,346
      - tap cells in the rows of PD_LANE, which are not group members
    * - VSS
-     - 103,330
+     - 103,767
      - every instance
 
-Fill and decap cells (152,946) are in the DEF and the GDS but not in the netlist. They
-take the rail of the rows they stand in: 57,837 on VDD and 95,109 on VDD_LANE, as the
+Fill and decap cells (152,654) are in the DEF and the GDS but not in the netlist. They
+take the rail of the rows they stand in: 57,549 on VDD and 95,105 on VDD_LANE, as the
 DEF's special nets confirm.
 
 The same check compares the UPF with the layout. The three lane clock gates are PD_LANE
 elements in the UPF, since they drive only lane registers and are placed in the lane's
 rows on VDD_LANE. Their enable comes from the always-on sequencer and needs no clamp.
-Timing repair resizes the clamp gates and changes their flavour (427 AND2x2_ASAP7_75t_R,
-28 AND2x4_ASAP7_75t_R, 1 AND2x6_ASAP7_75t_R and 3 AND2x2_ASAP7_75t_L remain), and the
+Timing repair resizes the clamp gates and changes their flavour (438 AND2x2_ASAP7_75t_R,
+11 AND2x4_ASAP7_75t_R, 9 AND2x2_ASAP7_75t_L and 1 AND2x2_ASAP7_75t_SL remain), and the
 UPF's ``use_interface_cell`` lists every AND2 that repair may pick.
 
 Rail handshake
@@ -402,11 +403,11 @@ check. In scan shift both clock ports run at 100 MHz with ``scan_en`` and ``test
 high.
 
 Port budgets count from the mean clock arrival at the block's registers. The arrivals
-that sign-off 4 measured in the func mode are below. Sign-off 4 gave a clock skew of
-28.7 ps and a port skew of 11.1 ps in func (20.3 ps in scan_shift, where every register
-is on the ``scan_en`` port path).
+that the release 1.1 run's sign-off measured in the func mode are below. The same run
+gave a clock skew of 33.9 ps and a port skew of 24.2 ps in func (24.3 ps in scan_shift,
+where every register is on the ``scan_en`` port path).
 
-.. list-table:: Mean clock arrival at the registers, sign-off 4, func mode
+.. list-table:: Mean clock arrival at the registers, release 1.1 run, func mode
    :header-rows: 1
 
    * - Clock
@@ -414,13 +415,13 @@ is on the ``scan_en`` port path).
      - TT
      - FF
    * - ``clk``
-     - 371.3 ps
-     - 279.1 ps
-     - 226.7 ps
+     - 348.8 ps
+     - 263.1 ps
+     - 214.6 ps
    * - ``pclk``
-     - 87.6 ps
-     - 63.6 ps
-     - 49.6 ps
+     - 123.0 ps
+     - 88.5 ps
+     - 68.8 ps
 
 Port budgets by mode
 ====================
@@ -550,66 +551,68 @@ a mode differ only in their port delays.
      - pclk early (-min)
    * - func, scan_shift
      - ss
-     - 402.55
-     - 339.96
-     - 96.97
-     - 78.10
+     - 376.95
+     - 320.74
+     - 133.65
+     - 112.37
    * - func, scan_shift
      - tt
-     - 301.74
-     - 256.50
-     - 69.89
-     - 57.00
+     - 284.48
+     - 241.68
+     - 95.73
+     - 81.20
    * - func, scan_shift
      - ff
-     - 242.77
-     - 210.64
-     - 53.62
-     - 45.54
+     - 230.89
+     - 198.27
+     - 74.17
+     - 63.43
    * - lanes_off
      - ss
-     - 403.56
-     - 346.07
-     - 96.97
-     - 78.10
+     - 378.89
+     - 327.12
+     - 133.65
+     - 112.37
    * - lanes_off
      - tt
-     - 300.77
-     - 260.21
-     - 69.89
-     - 57.00
+     - 285.48
+     - 246.01
+     - 95.73
+     - 81.20
    * - lanes_off
      - ff
-     - 241.59
-     - 211.78
-     - 53.62
-     - 45.54
+     - 230.93
+     - 200.36
+     - 74.17
+     - 63.43
 
 Read on the hand-off netlist and its corner's SPEF, each file gives sign-off's worst
 setup and hold of its mode and corner within 0.01 ps, and the port paths of its reports
 within 0.05 ps (runs/handoff-timing.rst). A file must be timed at its own corner. Read
-at another corner, every port path is off by the difference of the arrivals: the ff file
-read at ss shows input hold misses of up to 101 ps that the block does not have.
+at another corner, every port path is off by the difference of the arrivals. The ff file
+read at ss, for example, understates the hold slack of every clk input by 122 ps (320.74
+less 198.27 ps).
 
 The Liberty views must be timed with propagated clocks. With ideal clocks the timer
-subtracts the view's internal clock-tree delay (about 286 ps early and 384 ps late at
+subtracts the view's internal clock-tree delay (about 290 ps early and 372 ps late at
 ss) from every arc. The views have no port drivers and carry no on-chip-variation
 derate: time them under the hand-off SDC's global derates (5% on cells, early and
 late), as the block itself is timed. The derates are the same in every hand-off file.
-So timed, their port timing matches the flat design within 0.6 ps at every corner.
-Without the derates their clock-to-output arcs read up to 29 ps fast.
+So timed, their port timing matches the flat design within 0.4 ps at every corner.
+Without the derates their clock-to-output arcs read up to 24 ps fast.
 runs/handoff-timing.rst records both comparisons.
 
 IR drop
 =======
 
-Sign-off 4 ran a static IR analysis of each rail on the final layout, with ideal sources
-at the feed points under the bumps, at the power of the peak window: 52.22 mW at the TT
-corner in the func mode, with the activity of the bench's workload run from 5,587 to
-10,137 ns (of 63,224.5 ns), every lane decoding while the next column's summaries load.
-The limit at that power is 2.4%, which is the 3% target at 1.25 times peak.
+The release 1.1 run's sign-off ran a static IR analysis of each rail on the final
+layout, with ideal sources at the feed points under the bumps, at the power of the peak
+window: 50.56 mW at the TT corner in the func mode, with the activity of the bench's
+workload run from 5,587 to 10,126 ns (of 61,144.5 ns), every lane decoding while the next
+column's summaries load. The limit at that power is 2.4%, which is the 3% target at 1.25
+times peak.
 
-.. list-table:: Static IR drop, sign-off 4 on the layout of fdf5218
+.. list-table:: Static IR drop, release 1.1 run
    :header-rows: 1
 
    * - Rail
@@ -619,27 +622,27 @@ The limit at that power is 2.4%, which is the 3% target at 1.25 times peak.
      - Location (x, y in um)
      - Instance
    * - VDD
-     - 14.4 mW
-     - 11.79 mV
-     - 1.68%
-     - 17.334, 60.750
-     - ``clkbuf_0_clk``
+     - 13.5 mW
+     - 11.59 mV
+     - 1.66%
+     - 10.935, 52.650
+     - ``u_din.in_data[27]$_DFF_P_``
    * - VDD_LANE
-     - 37.9 mW
-     - 7.41 mV
-     - 1.06%
-     - 81.324, 152.010
-     - ``clkbuf_leaf_46__05708_``
+     - 37.1 mW
+     - 6.38 mV
+     - 0.91%
+     - 162.000, 81.810
+     - ``g_lane[0].u_lane/clkbuf_leaf_120__05706_``
    * - VSS
-     - 52.2 mW
-     - 7.99 mV
-     - 1.14%
-     - 133.326, 139.320
-     - ``g_lane[2].u_lane/clkbuf_0_g_lane_1__u_lane__06270_``
+     - 50.6 mW
+     - 6.95 mV
+     - 0.99%
+     - 113.886, 181.980
+     - ``g_lane[0].u_lane/clkbuf_leaf_109__05706_``
 
 The static solution is linear in the currents, so at 1.25 times peak the drops scale to
-2.11%, 1.32% and 1.43%. The drops are measured from the bumps, so the package and the
-chip's connection to the bumps add to them: at 1.25 times peak, 0.89% of 0.7 V (6.3 mV)
+2.07%, 1.14% and 1.24%. The drops are measured from the bumps, so the package and the
+chip's connection to the bumps add to them: at 1.25 times peak, 0.93% of 0.7 V (6.5 mV)
 on VDD is left for everything above the bumps within a 3% budget. The SRAMs' power
 comes from their typical-only views, so these figures are estimates.
 
@@ -648,13 +651,13 @@ three rails. Grey areas hold no cell of that rail, such as the SRAMs and, for VD
 PD_LANE. The cross marks the worst pin.
 
 .. image:: ir_VDD.png
-   :alt: static IR drop map of VDD, sign-off 4: worst 11.79 mV at the west end of the PD_LANE boundary
+   :alt: static IR drop map of VDD, release 1.1 run: worst 11.59 mV at the west end of the PD_LANE boundary
 
 .. image:: ir_VDD_LANE.png
-   :alt: static IR drop map of VDD_LANE, sign-off 4: worst 7.41 mV between the first and second lane
+   :alt: static IR drop map of VDD_LANE, release 1.1 run: worst 6.38 mV below the history SRAMs, between those of lanes 1 and 2
 
 .. image:: ir_VSS.png
-   :alt: static IR drop map of VSS, sign-off 4: worst 7.99 mV in lane 2
+   :alt: static IR drop map of VSS, release 1.1 run: worst 6.95 mV at the north edge of PD_LANE
 
 The pictures and build/handoff/ir/ir_results.csv are generated by scripts/ir_results.py
 (``make handoff-ir``, and ``make ir-pictures`` for the copies in doc/) from the run's
@@ -667,8 +670,8 @@ Power for the power manager
 
 The block draws its power from two rails. VDD supplies PD_TOP, and VDD_LANE supplies
 PD_LANE, which holds the three lanes, their history SRAMs, the lane clock gates and the
-four clock buffers that feed only those gates. The figures below were computed on the
-release layout (final DEF checksum 62893f23) from the final netlist with its extracted
+five clock buffers that feed only those gates. The figures below were computed on the
+release 1.1 layout (final DEF checksum ed99f1dc) from the final netlist with its extracted
 parasitics, the ss extraction serving for tt as well. The activity comes from the
 testbench's workload run, simulated on the same netlist without delays. Each instance
 is counted on the rail that its power pin connects to in the final DEF, and that set
@@ -685,15 +688,15 @@ leakage at the three corners of the cell libraries (ss at 0.63 V and 100 C, tt a
    * - peak
      - every lane decoding while the next column's summaries load, the window of
        sign-off's power check
-     - 5,587 to 10,137 ns
+     - 5,587 to 10,126 ns
    * - average
      - the whole time the lanes are powered, from ``rail_ack`` rising to ``rail_ack``
        falling, which covers the lanes' reset, the first summary load, the decoding of
        1,048,576 bytes and the drain of the hits
-     - 933.49 to 62,919.81 ns
+     - 933.49 to 60,833.81 ns
    * - idle, lanes on
      - no search, lanes clamped and held in reset, lane clocks gated, VDD_LANE up
-     - 62,919.81 to 63,224.5 ns (end of the run)
+     - 60,833.81 to 61,144.5 ns (end of the run)
    * - lanes off
      - the idle activity on PD_TOP alone, timed with the ``lanes_off`` constraints
      - as idle
@@ -709,7 +712,7 @@ not. That data reaches the D pins of the lane input buffers through buffers in P
 which accounts for most of the idle power on VDD_LANE. A bus that holds its data while
 idle would draw less on both rails.
 
-.. list-table:: Power by case and rail in mW, make power-modes, release 1.0.1 run
+.. list-table:: Power by case and rail in mW, make power-modes, release 1.1 run
    :header-rows: 1
 
    * - Case
@@ -723,66 +726,66 @@ idle would draw less on both rails.
      - Of which SRAMs (tt)
    * - peak
      - VDD
-     - 6.59
-     - 4.31
+     - 6.07
+     - 3.94
      - 1.22
      - 1.05
      - 1.04
-     - 11.95
+     - 11.07
      - 2.39
    * - peak
      - VDD_LANE
      - 25.36
-     - 11.09
-     - 1.33
+     - 10.28
+     - 1.38
      - 0.50
-     - 0.45
-     - 36.95
+     - 0.46
+     - 36.15
      - 9.42
    * - average
      - VDD
-     - 5.62
-     - 4.32
+     - 5.11
+     - 3.93
      - 1.22
      - 1.05
      - 1.04
-     - 10.99
-     - 1.44
+     - 10.09
+     - 1.46
    * - average
      - VDD_LANE
-     - 23.70
-     - 10.38
-     - 1.33
+     - 23.64
+     - 9.61
+     - 1.38
      - 0.50
-     - 0.45
-     - 34.58
-     - 8.70
+     - 0.46
+     - 33.75
+     - 8.68
    * - idle, lanes on
      - VDD
-     - 5.25
-     - 4.23
+     - 4.71
+     - 3.87
      - 1.22
      - 1.05
      - 1.04
-     - 10.52
+     - 9.63
      - 1.03
    * - idle, lanes on
      - VDD_LANE
-     - 2.85
-     - 1.48
-     - 1.50
-     - 0.52
-     - 0.46
-     - 4.85
+     - 2.83
+     - 1.35
+     - 1.55
+     - 0.53
+     - 0.47
+     - 4.71
      - 0.39
    * - lanes off
      - VDD
-     - 5.25
-     - 4.23
+     - 4.71
+     - 3.87
      - 1.22
      - 1.05
      - 1.04
-     - 10.52
+     - 9.63
      - 1.03
    * - lanes off
      - VDD_LANE
@@ -800,19 +803,19 @@ clock activity in the window. A summary bank, which is clocked in 5.6% of the cy
 the peak window, gets 5.6% of it. The last column gives the part of each total that
 rests on the SRAM views.
 
-Switching VDD_LANE off saves its whole idle draw, 4.85 mW at tt, of which 0.52 mW is
-leakage. The leakage saved is 1.50 mW at ss, 100 C and 0.46 mW at ff. Of each of these
+Switching VDD_LANE off saves its whole idle draw, 4.71 mW at tt, of which 0.53 mW is
+leakage. The leakage saved is 1.55 mW at ss, 100 C and 0.47 mW at ff. Of each of these
 leakage figures, 0.39 mW is the history SRAMs' typical view.
 
-Sign-off's power check gives 52.2 mW for the peak window. Counted as sign-off counts
+Sign-off's power check gives 50.6 mW for the peak window. Counted as sign-off counts
 it, with 0.31 mW added flat for each of the 11 SRAMs (3.41 mW) to the cells' and SRAMs'
-47.83 mW at tt, the peak comes to 51.24 mW, 1.8% below sign-off. With the adder scaled
-by access rate, as in the table, the peak is 48.90 mW.
+46.15 mW at tt, the peak comes to 49.56 mW, 2.1% below sign-off. With the adder scaled
+by access rate, as in the table, the peak is 47.22 mW.
 
-The figures were made by ``make power-modes`` (scripts/power.mk) in the release 1.0.1
-run of commit 18c3c36 (runs/release-1.0.1.rst), and equal those of a development run of
-e0a5dc3. Its four simulations and six timing sessions took 21 minutes three jobs at a
-time, with about 2 GB per process. ``make power-modes-bad`` runs the table step on two faulty copies of the
+The figures were made by ``make power-modes`` (scripts/power.mk) in the release 1.1 run
+of commit ecc453d (runs/release-1.1.rst). Its four simulations and six timing sessions
+took 26 minutes three jobs at a time, beside the run's other checks, with about 2 GB per
+timing session. ``make power-modes-bad`` runs the table step on two faulty copies of the
 typical peak report (the design section removed, and one instance raised by 1% of the
 total) and passes only when the step refuses each for that fault. It then replays the
 run's logs through the parallel stages with the peak window's simulation failing, and
@@ -918,13 +921,13 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
      - sign-off's worst setup and hold of the mode and corner, and the port paths in
        its reports, within 5 ps; where sign-off has no report of the corner, a flat
        session of constraints/ at the corner, port by port
-     - all nine files within 0.01 ps of sign-off, 142 port paths within 0.05 ps
+     - all nine files within 0.01 ps of sign-off, 103 port paths within 0.05 ps
        (runs/handoff-timing.rst)
    * - grep_engine_{ss,tt,ff}.lib
      - OpenSTA, linked in a one-instance wrapper, under the derates of the func file
        of the view's corner
      - flat port timing at the view's corner, within 5 ps
-     - every view loads and links (1,068 pins); every port within 0.6 ps
+     - every view loads and links (1,068 pins); every port within 0.4 ps
    * - pin_map.csv, doc/pin_map.csv
      - scripts/check_views_physical.py
      - the DEF's pins and routing tracks
@@ -940,8 +943,9 @@ every check fails on a faulty copy (tests/bad/). Both are defined in scripts/han
 
 Not read by these checks: the GDS's cells below the top. No router or top-level
 floorplan has read the LEF, and the LEF carries no antenna data. DRC and LVS of the GDS
-are sign-off's (sign-off 4 passed both, with the SRAMs taken as black boxes from their
-LEF pins, and ASAP7 has no LVS deck: its LVS traced metal and vias to the cells' pins).
+are sign-off's (the release 1.1 run passed both, with the SRAMs taken as black boxes from
+their LEF pins, and ASAP7 has no LVS deck: its LVS traced metal and vias to the cells'
+pins).
 The UPF has not been read by a power-aware tool.
 
 Estimates from the SRAM views
@@ -953,7 +957,7 @@ estimate:
 
 - timing at every corner, in sign-off and in the three Liberty views, since the SRAM
   arcs are the typical ones at every corner, derated by 10% each way in the SDC
-- power (14.9 mW of the 52.2 mW at peak is the SRAMs') and therefore the IR drops
+- power (14.9 mW of the 50.6 mW at peak is the SRAMs') and therefore the IR drops
 - the GDS, in which the eleven SRAM instances are empty cells, so that the chip's GDS
   needs the real SRAM layouts merged in, and DRC and LVS covered the SRAMs only as black
   boxes
@@ -962,7 +966,7 @@ Test
 ====
 
 The block has six scan chains, each within one supply and one clock. Chains 0 to 2
-are the lanes (6,204 flops each), each leaving PD_LANE through its clamp, chains 3 and 4
+are the lanes (6,346 flops each), each leaving PD_LANE through its clamp, chains 3 and 4
 hold the clk-domain flops on VDD (2,317 and 2,318), and chain 5 the pclk-domain flops
 (88). ASAP7's scan flop has only an inverted output, so a chain with an odd number of
 flops inverts, which is chain 3. build/pnr/scan_chains.txt gives these for the built

@@ -356,7 +356,9 @@ these figures from the final DEF.
      - 52.59%
 
 Without the well taps, as the final floorplan check counts them, the standard cells come
-to 16,110 um2 and utilization to 52.12%.
+to 16,110 um2 and utilization to 52.12%. The final layout of release 1.1 counts 103,756
+standard cells of 16,445.0 um2, 52.79%, and a PD_LANE density of 58.00%
+(runs/release-1.1.rst).
 
 The upper bound of 53% allows 26,379.5 um2 of counted cells and macros, 205.7 um2
 (0.41 point) more than release 1.0.1 holds. A scan flop takes 0.405 um2 on the final
@@ -601,8 +603,9 @@ on both clock ports, with ``scan_en`` and ``test_mode`` high.
    * - LANES+2
      - pclk-domain flops on VDD
 
-Shift time follows the longest chain, and the lane chains set it (6,204 flops each in the
-three-lane build, against 2,317 and 2,318 in the two clk-domain chains). The lane flops
+Shift time follows the longest chain, and the lane chains set it (6,346 flops each in the
+three-lane build of release 1.1, 6,204 in release 1.0.1, against 2,317 and 2,318 in the
+two clk-domain chains). The lane flops
 are kept one chain per lane because a chain that leaves PD_LANE must end through an
 isolation clamp, and the design has exactly one clamped scan output per lane
 (``scan_out[0]`` to ``scan_out[LANES-1]``). The lane flops can therefore be split over

@@ -28,17 +28,14 @@ no report of a mode and corner, the reference is a flat session of constraints/M
 at that corner, and the worst slack through every input and output port (2,112 slacks)
 is compared as well. The sessions run three at a time with four threads each.
 
-The check ran first on 2026-12-23 on a development build of the release layout, against
-a whole sign-off run of the same DEF and mode constraints (without ``--release``), which
-has setup and hold reports of every mode at SS, TT and FF, so no flat session was
-needed. The fifteen sessions of the step (nine files, three flat port timings, three
-views) took 335 seconds, against 679 seconds for release 1.0's step, on a shared
-machine. The release 1.0.1 run (commit 18c3c36, runs/release-1.0.1.rst) repeated the
-step from a clean checkout, after its own sign-off run, in 514 seconds, and gave the
-figures below in every digit. The final DEF has checksum 62893f23 in both, as in
-release 1.0. All ten comparisons passed.
+Release 1.1 revises the lane's copy engine, so the layout is new (final DEF checksum
+ed99f1dc) and every figure of the step was taken again. The release 1.1 run (commit
+ecc453d, runs/release-1.1.rst) ran the step from a clean checkout after its own sign-off
+run, which has setup and hold reports of every mode at SS, TT and FF, so no flat session
+was needed. The fifteen sessions took 639 seconds on a shared machine, and all ten
+comparisons passed.
 
-.. list-table:: Hand-off files against sign-off (ps), make check-views-timing, release 1.0.1 run of 18c3c36
+.. list-table:: Hand-off files against sign-off (ps), make check-views-timing, release 1.1 run of ecc453d
    :header-rows: 1
 
    * - Mode
@@ -51,112 +48,127 @@ release 1.0. All ten comparisons passed.
      - Largest difference
    * - func
      - ss
-     - 22.39
-     - 22.39
-     - 27.36
-     - 27.36
-     - 10
-     - -0.05
+     - 35.26
+     - 35.26
+     - 26.42
+     - 26.42
+     - 5
+     - -0.04
    * - func
      - tt
-     - 260.59
-     - 260.60
-     - 14.40
-     - 14.40
-     - 14
-     - +0.05
+     - 290.62
+     - 290.62
+     - 14.57
+     - 14.57
+     - 11
+     - -0.05
    * - func
      - ff
-     - 319.02
-     - 319.02
-     - 7.59
-     - 7.59
-     - 17
-     - +0.05
-   * - lanes_off
-     - ss
-     - 56.54
-     - 56.54
-     - 27.59
-     - 27.59
-     - 10
+     - 340.39
+     - 340.39
+     - 6.82
+     - 6.82
+     - 13
      - -0.05
    * - lanes_off
+     - ss
+     - 47.78
+     - 47.78
+     - 28.51
+     - 28.51
+     - 5
+     - -0.04
+   * - lanes_off
      - tt
-     - 261.56
-     - 261.56
-     - 15.23
-     - 15.23
-     - 14
-     - +0.05
+     - 289.62
+     - 289.62
+     - 15.28
+     - 15.28
+     - 11
+     - -0.05
    * - lanes_off
      - ff
-     - 320.20
-     - 320.20
-     - 7.59
-     - 7.59
-     - 17
-     - +0.05
+     - 340.35
+     - 340.36
+     - 7.79
+     - 7.79
+     - 11
+     - -0.05
    * - scan_shift
      - ss
-     - 3,772.21
-     - 3,772.20
-     - 19.83
-     - 19.83
-     - 20
-     - +0.05
+     - 3,786.16
+     - 3,786.15
+     - 26.42
+     - 26.42
+     - 15
+     - -0.05
    * - scan_shift
      - tt
-     - 4,505.09
-     - 4,505.10
-     - 12.32
-     - 12.32
-     - 20
+     - 4,509.28
+     - 4,509.28
+     - 14.57
+     - 14.57
+     - 15
      - -0.05
    * - scan_shift
      - ff
-     - 4,910.43
-     - 4,910.43
-     - 7.59
-     - 7.59
-     - 20
-     - +0.05
+     - 4,903.47
+     - 4,903.47
+     - 6.82
+     - 6.82
+     - 17
+     - -0.04
 
 Step lines::
 
-  pass  func hold SS: 27.36 ps, sign-off 27.36 ps, +0.00 ps
-  pass  func setup TT: 260.59 ps, sign-off 260.60 ps, -0.01 ps
-  pass  scan_shift TT setup scan_en -> clockgate$_2: 5841.46 ps, sign-off 5841.50 ps, -0.04 ps
-  pass  lanes_off FF hold paddr[8] -> u_regs.u_bridge.req_addr[8]$_DFFE_PP_: 7.59 ps, sign-off 7.60 ps, -0.01 ps
-  hand-off SDC func SS: 14 passed, 0 failed, largest port-path difference -0.05 ps (setup u_regs.u_bridge.prdata[3]$_DFFE_PP_ -> prdata[3])
-  hand-off SDC scan_shift TT: 24 passed, 0 failed, largest port-path difference -0.05 ps (setup scan_en -> g_lane[1].u_lane/u_matcher.fifo_data[1][38]$_DFFE_PP_)
+  pass  func hold SS: 26.42 ps, sign-off 26.42 ps, +0.00 ps
+  pass  func setup TT: 290.62 ps, sign-off 290.62 ps, -0.00 ps
+  pass  scan_shift SS setup scan_en -> g_lane[1].u_lane/clockgate$_131: 3807.65 ps, sign-off 3807.70 ps, -0.05 ps
+  pass  func FF hold din_tdata[163] -> u_din.in_data[163]$_DFF_P_: 6.82 ps, sign-off 6.80 ps, +0.02 ps
+  hand-off SDC func SS: 9 passed, 0 failed, largest port-path difference -0.04 ps (setup u_regs.u_bridge.prdata[31]$_DFFE_PP_ -> prdata[31])
+  hand-off SDC scan_shift FF: 21 passed, 0 failed, largest port-path difference -0.04 ps (hold din_tdata[53] -> u_din.in_data[53]$_DFF_P_)
   timing views: 24 passed, 0 failed
 
-The 142 port paths came within 0.05 ps of sign-off's reports, which give 0.1 ps. The
-worst hold at SS is now a register path in every mode, as in sign-off. Report lines,
-func at SS, fresh session on func.ss.sdc::
+The 103 port paths came within 0.05 ps of sign-off's reports, which give 0.1 ps. The
+worst hold at FF in func and scan_shift is now the input path from ``din_tdata[163]``
+(6.82 ps), where release 1.0.1 had the APB input ``paddr[8]`` (7.59 ps), and sign-off
+reports the same paths. Report lines, func at SS, fresh session on func.ss.sdc::
 
-  Startpoint: g_lane[2].u_lane/u_input_buffer.beat_store[10][78]$_DFFE_PP_
-  Endpoint: g_lane[2].u_lane/u_input_buffer.beat_store[10][207]$_DFFE_PP_
-                   341.10  341.10   clock network delay (propagated)
-                           397.30   data arrival time
-                   403.30  403.30   clock network delay (propagated)
-                            27.36   slack (MET)
+  Startpoint: g_lane[2].u_lane/u_matcher.fifo_data[0][3]$_DFFE_PP_
+  Endpoint: g_lane[2].u_lane/u_matcher.in_index[0]$_DFFE_PP_
+                   316.35  316.35   clock network delay (propagated)
+                           371.16   data arrival time
+                   373.71  373.71   clock network delay (propagated)
+                            26.42   slack (MET)
+
+Earlier runs
+============
+
+The check ran first on 2026-12-23 on a development build of release 1.0.1's layout
+(final DEF checksum 62893f23, as in release 1.0), against a whole sign-off run of the
+same DEF and mode constraints (without ``--release``). Its fifteen sessions took 335
+seconds, against 679 seconds for release 1.0's step. The release 1.0.1 run (commit
+18c3c36, runs/release-1.0.1.rst) repeated the step from a clean checkout in 514 seconds
+with the same figures: the nine files within 0.01 ps of sign-off's worst slack (func
+setup 22.39 ps at SS, hold 7.59 ps at FF in every mode) and 142 port paths within
+0.05 ps.
 
 Flat reference
 ==============
 
-The flat branch ran on the same build with ``HANDOFF_SIGNOFF=none``, which leaves every
-mode and corner without a sign-off report (22:10 to 22:17 UTC, same working tree). All
-nine comparisons passed. Worst setup and hold came within 0.01 ps of the flat session,
-and each of the 2,109 timed port slacks of every file within 0.01 ps. Three ports
-(``rst_n``, ``presetn``, ``rail_ack``) have no hold check in either session.
+The flat branch ran on the development build of release 1.0.1's layout with
+``HANDOFF_SIGNOFF=none``, which leaves every mode and corner without a sign-off report
+(22:10 to 22:17 UTC, same working tree). All nine comparisons passed. Worst setup and
+hold came within 0.01 ps of the flat session, and each of the 2,109 timed port slacks of
+every file within 0.01 ps. Three ports (``rst_n``, ``presetn``, ``rail_ack``) have no
+hold check in either session. The flat branch was not run on release 1.1's layout.
 
 Before and after
 ================
 
-The release run timed the per-mode files at the other corner as well, without judging
-it. The same checks on the per-corner files:
+On release 1.0's layout, which release 1.0.1 kept, the release 1.0 run timed the
+per-mode files at the other corner as well, without judging it. The same checks on the
+per-corner files of release 1.0.1:
 
 .. list-table:: Slack at the corner that the per-mode file did not fit (ps)
    :header-rows: 1
@@ -194,10 +206,10 @@ derates of func.CORNER.sdc of the view's corner (0.95 early, 1.05 late, on cells
 nets, the same in every file). The views are written without port drivers, so the flat
 design was timed at each corner with that corner's func file less its
 ``set_driving_cell`` line, and in both the ports below had a zero external delay. The
-typical view is now compared too, with the flat design at tt on the ss SPEF. The bound
+typical view is compared too, with the flat design at tt on the ss SPEF. The bound
 is 5 ps.
 
-.. list-table:: Slack at the ports, view against flat (ps)
+.. list-table:: Slack at the ports, view against flat (ps), release 1.1 run
    :header-rows: 1
 
    * - Port, check
@@ -208,73 +220,86 @@ is 5 ps.
      - ff view
      - ff flat
    * - din_tdata[0] setup
-     - 1,099.89
-     - 1,099.86
-     - 1,090.06
-     - 1,090.03
-     - 1,080.41
-     - 1,080.36
+     - 1,092.22
+     - 1,092.26
+     - 1,084.15
+     - 1,084.18
+     - 1,076.77
+     - 1,076.82
    * - din_tdata[0] hold
-     - -240.77
-     - -240.76
-     - -196.53
-     - -196.51
-     - -174.57
-     - -174.52
+     - -224.80
+     - -224.87
+     - -187.13
+     - -187.17
+     - -169.63
+     - -169.68
    * - paddr[0] setup
-     - 9,672.13
-     - 9,672.13
-     - 9,685.41
-     - 9,685.42
-     - 9,692.46
-     - 9,692.46
+     - 9,658.82
+     - 9,658.83
+     - 9,681.47
+     - 9,681.50
+     - 9,692.49
+     - 9,692.48
    * - paddr[0] hold
-     - -32.27
-     - -32.27
-     - -29.39
-     - -29.41
-     - -30.94
-     - -30.94
+     - -29.82
+     - -29.81
+     - -30.39
+     - -30.38
+     - -34.19
+     - -34.18
    * - hit_tdata[0] max
-     - 361.68
-     - 362.06
-     - 535.50
-     - 536.02
-     - 633.12
-     - 633.46
+     - 452.54
+     - 452.91
+     - 594.24
+     - 594.42
+     - 674.35
+     - 674.55
    * - hit_tdata[0] min
-     - 498.76
-     - 499.07
-     - 359.82
-     - 359.82
-     - 280.28
-     - 280.22
+     - 431.61
+     - 431.94
+     - 314.45
+     - 314.45
+     - 247.27
+     - 247.30
    * - prdata[0] max
-     - 9,451.47
-     - 9,451.56
-     - 9,529.83
-     - 9,529.89
-     - 9,573.67
-     - 9,573.74
+     - 9,405.54
+     - 9,405.82
+     - 9,497.83
+     - 9,497.92
+     - 9,549.58
+     - 9,549.68
    * - prdata[0] min
-     - 195.26
-     - 195.25
-     - 133.27
-     - 133.28
-     - 98.11
-     - 98.10
+     - 233.34
+     - 233.36
+     - 161.19
+     - 161.22
+     - 119.85
+     - 119.84
 
-Every port comes within 0.6 ps (worst: ``hit_tdata[0]`` max at tt, -0.52 ps). The ss and
-ff figures equal the release run's. Without the derates (the check until commit 8f358c3,
-and the faulty input below) the clock-to-output arcs read 6 to 29 ps faster than the
-flat design. With ideal clocks OpenSTA takes the view's clock tree delay off every arc
-("macro clock tree delay"), so a top must time the views with propagated clocks.
+Every port comes within 0.4 ps (worst: ``hit_tdata[0]`` max at ss, -0.37 ps), against
+0.52 ps on release 1.0.1's views. With ideal clocks OpenSTA takes the view's clock tree
+delay off every arc ("macro clock tree delay"), so a top must time the views with
+propagated clocks.
+
+The derates matter on the outputs. The release run's three views were also timed by
+hand, outside ``make signoff``, with every global derate of the func file set to 1.00 (as
+tests/bad/view_derates_unity.awk sets them), and compared with the step's flat port
+logs. The inputs still agreed within 0.07 ps, but every output slack came out 6.84 to
+24.27 ps high::
+
+  FAIL  ss view hit_tdata[0] max: 477.18 ps, flat 452.91 ps, +24.27 ps
+  FAIL  tt view hit_tdata[0] max: 612.13 ps, flat 594.42 ps, +17.71 ps
+  FAIL  ff view prdata[0] max: 9556.74 ps, flat 9549.68 ps, +7.06 ps
+
+On release 1.0.1's views the clock-to-output arcs read 6 to 29 ps fast in the same way,
+and the check compared the views without derates until commit 8f358c3.
 
 Faulty inputs
 =============
 
-``make check-views-timing-bad`` ran after the check, against the same sign-off run
-(22:37 to 22:40 UTC, 155 seconds), and refused all four faulty inputs. The new one
+``make check-views-timing-bad`` is not part of ``make signoff`` and was not run on
+release 1.1's layout. It ran on the development build of release 1.0.1's layout, against
+its sign-off run (22:37 to 22:40 UTC, 155 seconds), and refused all four faulty inputs. The new one
 (tests/bad/input_min_from_ff.awk) is func.ss.sdc with every input's ``-min`` delay
 taken from func.ff.sdc, which is what the per-mode file held::
 
@@ -312,13 +337,13 @@ flow/extract.tcl, with the kit's LEF, extraction rules and via resistances.
 Open
 ====
 
-- In the step, sign-off's reports hold 10 to 20 port paths per mode and corner, and
-  only these ports are compared. Every port was compared only in the development run
-  against the flat sessions above.
+- In the step, sign-off's reports hold 5 to 17 port paths per mode and corner in
+  release 1.1, and only these ports are compared. Every port was compared only in the
+  development run on release 1.0.1's layout, against the flat sessions above.
 - The tt file's clock arrivals and the tt view come from the ss SPEF, since the kit has
   one set of extraction rules. No typical extraction was compared.
 - The SRAM views are typical only, so every figure here, at every corner, is an
   estimate.
 - The views carry no derate of their own. A top that times them without the hand-off
-  SDC's derates sees up to 29 ps more margin on the hit and APB read outputs than the
+  SDC's derates sees up to 24 ps more margin on the hit and APB read outputs than the
   block has. None of the four port paths that the view check times passes an SRAM.
