@@ -412,6 +412,19 @@ def generated_section(source, modes, reports, count, setup_corner, hold_corner):
     return lines + [END]
 
 
+def project_folder(folder):
+    # the record is committed, so it names the folder as the checkout sees
+    # it, not by the machine's path behind the build/ link
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    real = os.path.realpath(folder)
+    for base, shown in ((os.path.join(root, "build"), "build"), (root, "")):
+        base = os.path.realpath(base)
+        if real == base or real.startswith(base + os.sep):
+            return os.path.normpath(os.path.join(shown, os.path.relpath(real, base)))
+    raise ReportError(f"{folder}: outside the checkout and its build folder, so the record cannot name it "
+                      "relative to the project (link build/ to the run's build folder and pass build/...)")
+
+
 def write_record(record, section):
     kept_head = ["Worst timing paths", "==================", ""]
     kept_tail = []
@@ -439,6 +452,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
+        source = project_folder(arguments.signoff_out)
         reports = {}
         for mode in arguments.modes:
             folder = os.path.join(arguments.signoff_out, "timing", mode)
@@ -447,7 +461,7 @@ def main():
             if any(path["hold"] for path in setup) or not all(path["hold"] for path in hold):
                 raise ReportError(f"{folder}: setup.rpt must hold max paths and hold.rpt min paths")
             reports[mode] = (worst_paths(setup, arguments.count), worst_paths(hold, arguments.count))
-        section = generated_section(os.path.normpath(arguments.signoff_out), arguments.modes, reports,
+        section = generated_section(source, arguments.modes, reports,
                                    arguments.count, arguments.setup_corner, arguments.hold_corner)
         write_record(arguments.record, section)
     except ReportError as error:
