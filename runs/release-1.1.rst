@@ -101,9 +101,8 @@ final DEF. The final DEF's md5 begins ed99f1dc.
      - 51,760 um2
      - 51,760 um2
 
-Peak power fell by 3% although the lanes decode faster, over a peak window that ends
-11 ns earlier. The difference was not broken down. The
-four drawn mutants that survive are the same as in release 1.0.1 (doc/spec.rst, section
+Peak power fell by 3% although the lanes decode faster (section Peak power). The four
+drawn mutants that survive are the same as in release 1.0.1 (doc/spec.rst, section
 Mutants that no legal stimulus shows). The worst paths are in runs/paths-release-1.1.rst.
 
 Hand-off files written by the run's ``make views`` into build/handoff/:
@@ -135,6 +134,33 @@ checked. Not part of ``make signoff`` and not run for this release:
 ``make check-views-timing-bad``, the bad-input runs of the netlist checks (``make
 check-bad``), ``make check-frozen-floorplan-bad`` and ``make check-lane-density-bad``,
 which were seen to refuse their bad inputs during development on 2026-12-24.
+
+Peak power
+==========
+
+The drop lies in the layout of release 1.1, mostly in its clock network, and not in the
+power window or in less activity. The peak window of the workload run is 4,550 ns long
+in the release 1.0.1 run (5,587 to 10,137 ns) and 4,539 ns in the release 1.1 run (5,587
+to 10,126 ns). Sign-off's energy over it fell from 237.6 to 229.5 nJ (3.4%), so the
+shorter window alone would have raised the power by 0.24%. Summed by rail from each
+run's per-instance power report of sign-off, with PD_LANE taken from the group in its
+final DEF, VDD fell from 11.87 to 10.98 mW and VDD_LANE from 36.94 to 36.18 mW, beside
+the 3.41 mW that sign-off adds for the macros in both runs. Over the window the toggle
+rate of the lanes' cell pins other than clock pins in sign-off's activity rose by 4.1%
+with the lane rate, and that of the units on VDD changed by 0.1%, so activity alone
+would have raised VDD_LANE's share. Sign-off's clock power fell from 11.22 to 9.79 mW,
+which is 1.43 of the 1.66 mW. The clock buffers fell from 10.01 to 9.00 mW, and the
+lanes' clock gate cells from 1,152 of 1.07 mW to 990 of 0.65 mW (synthesis gave 621
+gates in release 1.0.1 and 567 in release 1.1). Repair buffers on VDD fell from 1.31 to
+1.00 mW, while the 426 added lane flops (18,612 to 19,038) took 0.27 mW more. The routed
+wire fell by 4.1%, from 937,731 to 899,394 um, and its capacitance from 152.4 to 145.6
+pF. The power table of each release run (``make power-modes``, tt) shows that the VDD
+part does not depend on the workload, since VDD falls by 0.88 mW at peak and by 0.89 mW
+both idle with the rail up and with the lanes off. The first release run of the revision
+(a796279), whose synthesized netlist equals the release run's, gave 50.88 mW on its own
+layout, so two layouts of one netlist differ by 0.32 mW. The split by rail and cell kind
+was made for this record from the reports that the runs left, and no run was repeated.
+Why the clock tree came out smaller on the new netlist was not examined.
 
 Earlier runs
 ============
