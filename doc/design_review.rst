@@ -8,7 +8,8 @@ through the plan. Severity S is serious and m minor. The last column names the b
 run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the finding.
 A second reading of the plan added D1 to D3, a review of the signed-off layout
 added L1 to L7, trials of a smaller lane on the released bench added W1 and W2, and
-the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3.
+the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3, and
+the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +323,49 @@ the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3.
      - Parser load and input waits are measured by the lane monitor and by the bench's
        ``RATE`` lines, not assumed.
      - ``make lane-rate-monitor`` (runs/lane-rate.rst)
+   * - Y1
+     - S
+     - New flops clocked from the nearest existing leaf get a gated or a ``pclk``
+       clock. ``fetch_req`` and ``queue_request`` each sit behind an inferred gate, as do
+       about 400 of the 410 flops of the register block (``ack_rdata`` included), and
+       the APB bridge's ``pclk`` flops are next to them. A strobe flop behind the gate of
+       ``fetch_req`` stays high while ``fetch_ready`` is low after a first chunk transfer
+       (about 10% of the workload's cycles), so one block counts 6 times. A counter
+       behind the gate of ``ack_rdata``, open only in the register block's DECODE
+       state, counts only in DECODE cycles, so case ``small`` reads 0 instead of 8. A
+       counter on a ``pclk`` leaf mixes clocks in chain 3 and enters ``pclk`` flops
+       without a synchronizer. Equivalence fails in the first two.
+     - The new flops are clocked from a ``clk`` leaf whose path to the port passes no
+       gate, found by tracing, and the ECO script refuses any other leaf. A clock gate
+       of the counter's own has its test enable on ``scan_en`` (specification,
+       Blocks-fetched ECO).
+     - bench case with ``fetch_ready`` held low after a first chunk transfer;
+       equivalence with the resynthesized patched RTL; chain and crossing checks on the
+       ECO netlist; the ECO script's refusal of a gated leaf, seen once
+   * - Y2
+     - m
+     - After ABORT the presented request and the skid entry still go out before the
+       flush, so an ABORT after the third first chunk transfer of case ``small`` leaves
+       3 to 5 counted, while the model's whole search gives 8.
+     - The bench compares with its own count at the port in every run, and with the
+       model only after uninterrupted searches. The interface specification states
+       that every first chunk transfer up to the end record counts, those after ABORT
+       included.
+     - abort, with the port count
+   * - Y3
+     - m
+     - The scan shift simulation reads the chain lengths from the base flow's scan
+       report (chain 3 at 2,317), so with 24 new flops in that chain it fails on the ECO
+       netlist.
+     - The ECO script writes its own scan chain report, and the scan shift simulation
+       of the ECO netlist reads it.
+     - scan shift simulation of the ECO netlist
+   * - Y4
+     - m
+     - The largest bench search fetches 256 blocks, so a stuck-at-0 mutant on counter
+       bits 9 to 22 survives every run, and release 1.1 meets the mutant bar at exactly
+       26 of 30.
+     - The draw on the patched RTL is run and recorded before the ECO lands. A survivor
+       gets a better test (many short blocks, or a proof of the counter's step), never a
+       change of the draw or the design.
+     - mutants of the ECO configuration in CI

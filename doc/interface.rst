@@ -535,6 +535,10 @@ Every register resets to 0 with the core reset, except ID.
      - SURVIVORS_HI
      - RO
      - survivor mask bits [63:32] of the last probed column
+   * - 0x04C
+     - BLOCKS_FETCHED
+     - RO
+     - blocks fetched in the current or last search (see below)
 
 Bits outside the listed fields read as 0 and ignore writes. Literal bytes beyond
 the literal's length are ignored. ``COLUMN_COUNT`` above 65536 is not supported.
@@ -568,6 +572,27 @@ the literal's length are ignored. ``COLUMN_COUNT`` above 65536 is not supported.
      - ABORTED
      - the last search ended by ABORT, cleared by START
 
+.. list-table:: BLOCKS_FETCHED
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - bits
+     - name
+     - meaning
+   * - [22:0]
+     - COUNT
+     - number of blocks whose first chunk request (kind 1, chunk number 0) was transferred on the fetch port in the current or last search
+   * - [31:23]
+     -
+     - read as 0
+
+BLOCKS_FETCHED shows how many blocks the summaries let through. A search of 65,536
+columns fetches at most 4,194,304 blocks, so 23 bits hold every count. The register is
+cleared by an accepted START and by the core reset, and it keeps its value through ABORT,
+the end of a search and a self-test. Summary requests, flushes and chunk requests with a
+chunk number above 0 are not counted, and a self-test issues no fetch request. A
+transfer shows in the count two ``clk`` cycles after its handshake.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -580,7 +605,7 @@ ignored and a read of CTRL returns 0, both without error.
 
    * - access
      - outcome
-   * - any address not in the map (0x01C, 0x04C and above, ``paddr[1:0]`` not 0)
+   * - any address not in the map (0x01C, 0x050 and above, ``paddr[1:0]`` not 0)
      - ``pslverr``, read or write
    * - write to 0x010 to 0x03C while SEARCH_BUSY
      - ``pslverr``
@@ -741,13 +766,21 @@ resource. Where it says that the order is free, either outcome is correct.
    * - START or BIST_START during power-down
      - accepted, served after ``rail_ack`` has fallen, then a new power-up
    * - ABORT during a search
-     - no new request is issued after the one being presented, the lanes and hit buffers are cleared, a flush is issued, and once its response has arrived the end record is sent with aborted set and ABORTED is set
+     - no new request is issued after the one being presented and at most one more that the fetch port already holds, the lanes and hit buffers are cleared, a flush is issued, and once its response has arrived the end record is sent with aborted set and ABORTED is set
    * - ABORT while a hit or error record is presented
      - the presented record is transferred, then the end record with aborted set follows
    * - ABORT once the end record has entered the output stage (presented, or waiting behind a stalled record)
      - no effect, the end record is transferred with aborted clear
    * - ABORT during power-up
      - the search ends as above, the power-up completes and power-down follows
+   * - ABORT during a search, for BLOCKS_FETCHED
+     - every first chunk request transferred up to the end record is counted, including the requests that go out after the ABORT and before the flush. An ABORT after the third first chunk transfer of case ``small`` leaves a count of 3 to 5, where the uninterrupted search gives 8.
+   * - read of BLOCKS_FETCHED that meets a counted transfer
+     - the order is free: the read returns the count before or after that transfer
+   * - read of BLOCKS_FETCHED after the end record has been transferred
+     - the final count of the search
+   * - self-test after a search
+     - BLOCKS_FETCHED keeps the search's count
    * - records sent before an abort
      - always a prefix of the records of the uninterrupted search, and the end record counts the hit records among them
    * - chunk request past the end of a block
@@ -773,7 +806,7 @@ Resets in operation
    * - ``rst_n`` alone
      - The core returns to idle. A search or self-test stops, and no end record is sent for a killed search. The records sent before the reset are a prefix of the search's records. The hit buffers are emptied and every register returns to its reset value, so the configuration must be written again. ``rail_req`` falls and the lanes are clamped and reset, and after the release the engine waits for ``rail_ack`` low before any power-up. The first fetch request after the release is a flush (see `Flush`_).
    * - ``presetn`` alone
-     - The APB side returns to idle and drops its request. A search or self-test goes on and the configuration is kept. A write in progress when ``presetn`` asserts may or may not take effect. After the release the APB side waits for the acknowledge to be low before it starts the next access.
+     - The APB side returns to idle and drops its request. A search or self-test goes on, and the configuration and BLOCKS_FETCHED are kept. A write in progress when ``presetn`` asserts may or may not take effect. After the release the APB side waits for the acknowledge to be low before it starts the next access.
    * - both together
      - both of the above, and the flush counter is cleared
 
