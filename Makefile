@@ -58,6 +58,9 @@ include scripts/frozen.mk
 # proof of the copy engine's write backlog bound
 include scripts/formal.mk
 
+# the blocks-fetched ECO: patched sources, its layout and its checks
+include eco/sources.mk
+
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
