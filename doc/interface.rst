@@ -870,7 +870,7 @@ Each case is a folder ``tests/cases/NAME/`` of files for ``$readmemh``.
    * - file
      - contents
    * - ``config.hex``
-     - 16 words of 8 hex digits: 0 ``COLUMN_FIRST``, 1 ``COLUMN_COUNT``, 2 ``LIT_LEN``, 3 to 10 LIT0_LO, LIT0_HI to LIT3_LO, LIT3_HI, 11 number of expected records with the end record, 12 lines of ``blocks.hex``, 13 lines of ``bytes.hex``, 14 columns in ``summary.hex``, 15 decoded bytes of all surviving blocks
+     - 16 words of 8 hex digits: 0 ``COLUMN_FIRST``, 1 ``COLUMN_COUNT``, 2 ``LIT_LEN``, 3 to 10 LIT0_LO, LIT0_HI to LIT3_LO, LIT3_HI, 11 number of expected records with the end record, 12 lines of ``blocks.hex``, 13 lines of ``bytes.hex``, 14 columns in ``summary.hex``, 15 decoded bytes of all surviving blocks. The model with the blocks-fetched patch (eco/model.patch) writes a 17th word, 16, the BLOCKS_FETCHED value of an uninterrupted search
    * - ``summary.hex``
      - 512 beats of 64 hex digits per column, columns in order from ``COLUMN_FIRST``, line 512i + beat holding that beat of column ``COLUMN_FIRST`` + i
    * - ``blocks.hex``
@@ -896,6 +896,8 @@ Each case is a folder ``tests/cases/NAME/`` of files for ``$readmemh``.
      - column 3 with the 1-byte literals ``a``, ``b``, ``c`` and ``d`` over decoded text of those letters only, so the records trace every decoded byte. Matches of offsets 1 to 48 and 21 longer offsets up to 3000 start at every byte position within a 16-byte word, with overlapping copies, match lengths across the extension boundaries and offsets near 3950.
    * - ``small``
      - column 0xA00 with 8 surviving blocks of 1024 bytes (blocks 3, 9, 17, 26, 33, 41, 50 and 62) for reset, power and abort tests
+   * - ``many``
+     - 16 columns of 64 short blocks that all survive, so that one search fetches 1,024 blocks and sets bits 9 and 10 of BLOCKS_FETCHED. Only the patched model writes it, into the ECO's copy of the sources (build/eco/src)
 
 ``tests/cases/bist/signature.hex`` holds the fault-free signatures for ``LANES``
 = 3, 4 and 5 on lines 0, 1 and 2.

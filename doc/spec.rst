@@ -810,6 +810,13 @@ reference model (model/) on the cases in tests/cases/, in ten runs.
      - the fault-free signature, and a changed one with the SRAM model's fault hook
    * - abort
      - abort at several points of a search, then a full search
+   * - many
+     - with the blocks-fetched patches only: a search of 1,024 short blocks, with
+       BLOCKS_FETCHED read every 300 cycles
+
+With the blocks-fetched patches (eco/tb.patch) every run also checks BLOCKS_FETCHED
+against a count of first chunk transfers taken at the fetch port, and against the
+model's count after every uninterrupted search (runs/eco-bench.rst).
 
 The project's own netlist checks (scripts/) run on the final netlist: a scan shift
 through every chain, a four-state reset check of the control outputs, the isolation

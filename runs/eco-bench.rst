@@ -190,6 +190,52 @@ The first patch drops the clear by START, the second updates the strobe only whi
 ``fetch_ready`` is high, so that it stays high through a stall, and the third holds
 counter bit 9 at 0.
 
+Counter step proof
+==================
+
+No bench run sets counter bits 11 to 22, so the step of BLOCKS_FETCHED is proven over
+all 23 bits by ``make eco-counter-proof``. A checker (tests/eco/blocks_fetched_step.sv)
+is bound into the patched engine_regs of the copy and run by sby with yices in prove
+mode. No reset is assumed and the counter starts from any value, so the proof holds for
+every count from 0 to 2^23 - 1 and closes the gap left by simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Checked in every cycle
+   * - count_clear
+     - ``blocks_fetched`` is 0 after a cycle with ``rst`` or ``search_start``
+   * - count_step
+     - otherwise it is the old value plus one, modulo 2^23, after a cycle with
+       ``first_chunk_sent``
+   * - count_hold
+     - otherwise it is unchanged
+   * - word_known, word_data
+     - word 0x013 (address 0x04C) is known and ``read_data`` is ``{9'h0, blocks_fetched}``
+   * - read_captured, read_accepted
+     - a read of 0x04C in DECODE loads ``ack_rdata`` with that cycle's count and
+       clears ``unknown_q``
+   * - next_word_unknown, next_word_refused
+     - word 0x014 (address 0x050) is not known and a command to it in DECODE sets
+       ``unknown_q``
+
+The proof closes by induction at depth 1, with the base case to 6 cycles, in 0.8 s
+including the Yosys front end::
+
+  eco-counter-proof: PASS, blocks_fetched clears on rst or search_start, adds one modulo 2^23 on first_chunk_sent and holds otherwise, from every 23-bit value, word 0x013 reads {9'h0, blocks_fetched} and word 0x014 is unknown (k-induction at depth 1, base case to 6 cycles, 0.8 s)
+
+``make eco-counter-proof-bad`` applies tests/eco/count_bit15.patch, which holds counter
+bit 15 at 0, to a further copy of the patched RTL. The same proof must then fail on
+count_step in the base case, and it does in 0.6 s::
+
+  eco-counter-proof-bad: the proof refused tests/eco/count_bit15.patch, as it must (0.6 s):
+    failed assertion engine_regs.\step.count_step at blocks_fetched_step.sv:43.9-43.67 step 1
+
+A missing tool, a time-out (120 s) or an undecided induction makes either target fail.
+The proof covers engine_regs alone. The strobe in block_scheduler and the APB crossing
+are checked by the bench only.
+
 Not run
 =======
 
