@@ -241,8 +241,10 @@ if {$reset eq ""} {
 }
 puts "eco: core reset taken from [$reset getName]"
 
+# The sum gates are LVT because the FF view of RVT XNOR2x1 lacks an arc
+# group of the slow view, which the timer then passes by.
 for {set bit 0} {$bit < 23} {incr bit} {
-  set sum_n [gate blocks_fetched_sum_$bit XNOR2x1_ASAP7_75t_R A [lindex $counter_n $bit] B [lindex $carry_n $bit]]
+  set sum_n [gate blocks_fetched_sum_$bit XNOR2x1_ASAP7_75t_L A [lindex $counter_n $bit] B [lindex $carry_n $bit]]
   set next [gate blocks_fetched_next_$bit NOR3x1_ASAP7_75t_R A $reset B $search_start C $sum_n]
   join_pin [lindex $counter_flops $bit] D $next
 }
