@@ -438,9 +438,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),build,,$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_OUTPUTS) $(FINAL_GDS))
 	$(call run_step,$(SIGNOFF_STEPS_DIR),base-def,build,$(MAKE) --no-print-directory check-base-def)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco,build,$(MAKE) --no-print-directory eco-finish eco-gds)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),views,eco,$(MAKE) --no-print-directory eco-views)
+	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco-layout
 	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-signoff,eco,$(ECO_SIGNOFF_RUN),SIGNOFF PASS)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),ir,eco-signoff,$(MAKE) --no-print-directory eco-handoff-ir)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),views-timing,views eco-signoff,$(MAKE) --no-print-directory eco-check-views-timing)
@@ -448,6 +446,14 @@ signoff:
 	  $(addprefix signoff-check-,$(SIGNOFF_BASE_CHECKS))
 	$(call step_summary,$(SIGNOFF_STEPS_DIR),build base-def signoff eco views eco-signoff ir views-timing \
 	  $(SIGNOFF_BASE_CHECKS) $(addprefix eco-,$(SIGNOFF_ECO_CHECKS)))
+
+# the base's sign-off beside the ECO and its views
+signoff-base:
+	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
+
+signoff-eco-layout:
+	$(call run_step,$(SIGNOFF_STEPS_DIR),eco,build,$(MAKE) --no-print-directory eco-finish eco-gds)
+	$(call run_step,$(SIGNOFF_STEPS_DIR),views,eco,$(MAKE) --no-print-directory eco-views)
 
 signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
