@@ -17,6 +17,48 @@ positions, and the rest of the layout is new (final DEF checksum ed99f1dc). Unle
 names another source, the figures below come from the release 1.1 run, ``make signoff``
 on a clean checkout of commit ecc453d (runs/release-1.1.rst).
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with the read-only register BLOCKS_FETCHED at 0x04C
+(interface specification, section Registers), added as a functional ECO on release 1.1's
+final database. The ECO adds 171 cells in PD_TOP on VDD and moves none of release 1.1's
+cells. The outline, PD_LANE, every pin, every bump, the UPF and the port budgets are
+unchanged, and so is every table of these notes that lists them. The hand-off views of
+release 1.2 (``make signoff`` runs ``make eco-views``) are written from the ECO's
+database, build/eco/pnr/7_final.odb, with its DEF, netlists and parasitics, into
+build/eco/handoff/. Release 1.1's own views are built by ``make views`` into
+build/handoff/ and are not handed off with release 1.2.
+
+What changes for an integrator, from the ECO's recording run on the development build of
+commit 8862dde (runs/eco-blocks-fetched.rst):
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - worst setup slack at SS, func / lanes_off
+     - +35.3 / +47.8 ps
+     - +35.3 / +47.6 ps
+   * - worst hold slack at FF, func / lanes_off
+     - +6.8 / +7.8 ps
+     - +6.1 / +7.8 ps
+   * - power over the peak window (sign-off)
+     - 50.56 mW
+     - 50.61 mW
+   * - utilization
+     - 52.79%
+     - 52.84%
+   * - scan chain 3 (``scan_in[3]`` to ``scan_out[3]``)
+     - 2,317 flops, inverting
+     - 2,341 flops, inverting
+
+The worst hold path is still a ``din_tdata`` input into its register. The 24 new flops
+are scan flops on ``clk``, so a tester that shifts chain 3 must shift 24 more cycles,
+and the lane chains of 6,346 flops still set the shift time.
+
 Outline
 =======
 
