@@ -30,8 +30,8 @@ database, build/eco/pnr/7_final.odb, with its DEF, netlists and parasitics, into
 build/eco/handoff/. Release 1.1's own views are built by ``make views`` into
 build/handoff/ and are not handed off with release 1.2.
 
-What changes for an integrator, from the ECO's recording run on the development build of
-commit 8862dde (runs/eco-blocks-fetched.rst):
+What changes for an integrator, from the release 1.2 run, ``make signoff`` on a clean
+checkout of commit fbf5d89 (runs/release-1.2.rst):
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1

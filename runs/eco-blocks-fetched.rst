@@ -56,8 +56,8 @@ Repair also resized two of the ECO's own gates (the start pulse inverter to INVx
 the read decode NAND2x1 to LVT). The ECO rewired 61 nets of the start design: the
 register-side nets of the fetch port, the held command address and write flag, the
 start and reset nets, the seven clock leaves, the data inputs of ``ack_rdata[22:0]``
-and ``unknown_q``, and the two links of chain 3. Sign-off counts 282 nets rerouted, the
-new nets among them.
+and ``unknown_q``, and the two links of chain 3. Sign-off counts 275 nets rerouted in the
+release 1.2 run, the new nets among them.
 
 The reset is taken from ``net6658``, the net of the reset synchronizer's buffer tree
 nearest the register block that carries ``rst`` in its true polarity. The new flops are
@@ -183,7 +183,7 @@ Before and after
      - 2,341 flops
    * - cells added, moved, removed, resized (frozen)
      - 
-     - 171, 0, 0, 0; 282 nets rerouted
+     - 171, 0, 0, 0; 275 nets rerouted (release 1.2 run)
 
 The synthesized count is that of the whole patched copy synthesized again, which sign-off
 and the equivalence proof need as the reference. It is 1,202 cells above release 1.1's
