@@ -64,6 +64,7 @@
       "tb/tb_rail_model.sv",
       "tb/tb_reset_monitor.sv",
       "tb/tb_lane_rate.sv",
+      "tb/tb_fetch_counter.sv",
       "tb/grep_engine_tb.sv",
       "sim/fakeram_256x64.v",
       "sim/fakeram_256x128.v"
@@ -82,7 +83,8 @@
       "+test=power",
       "+test=bist",
       "+test=bist_fault +sram_fault",
-      "+test=abort"
+      "+test=abort",
+      "+test=many"
     ]
   },
   "spec": "doc/spec.rst",

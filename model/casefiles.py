@@ -3,7 +3,7 @@ import os
 from . import engine
 from . import summary
 
-CONFIG_WORDS = 16
+CONFIG_WORDS = 17
 
 
 def _write_lines(path, lines):
@@ -53,6 +53,7 @@ def write_case(folder, case):
 
     words = [config.column_first, config.column_count, config.lit_len()] + config.lit_words()
     words += [len(records), len(table), len(byte_lines), len(case.summaries), decoded_total]
+    words += [engine.blocks_fetched(survivors)]
     assert len(words) == CONFIG_WORDS
 
     _write_lines(os.path.join(folder, "config.hex"), ["%08x" % w for w in words])

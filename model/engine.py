@@ -88,6 +88,11 @@ def block_records(column, block, compressed, literals):
     return records, decoded, error
 
 
+def blocks_fetched(survivors):
+    # the first chunk of every surviving block is requested once
+    return sum(bin(mask).count("1") for mask in survivors)
+
+
 def search(config, beats_of_column, block_of):
     # beats_of_column(i) gives the summary beats of column column_first + i and
     # block_of(i, b) the compressed bytes of its block b

@@ -433,6 +433,23 @@ def small_case():
     return case
 
 
+# many
+
+MANY_LITERALS = [b"ok"]
+MANY_COLUMNS = 16
+
+
+def many_case():
+    # short blocks that all survive, since a 2-byte literal does not prune,
+    # so that one search fetches over a thousand blocks
+    rng = random.Random(5)
+    case = casefiles.Case(engine.Config(0x0200, MANY_COLUMNS, MANY_LITERALS))
+    for column in range(MANY_COLUMNS):
+        blocks = [lz4.compress(filler(rng, rng.randrange(8, 60))) for _ in range(BLOCKS)]
+        case.add_column(summaries_of(blocks), blocks)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the test cases")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
@@ -453,6 +470,8 @@ def main():
     write(args.out, "malformed", malformed_case(extra_texts))
     write(args.out, "offsets", offsets_case())
     write(args.out, "small", small_case())
+    records, masks = write(args.out, "many", many_case())
+    assert all(m == (1 << BLOCKS) - 1 for m in masks)
 
     folder = os.path.join(args.out, "bist")
     os.makedirs(folder, exist_ok=True)

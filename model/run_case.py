@@ -20,6 +20,8 @@ def main():
             problems.append("records differ from expected.hex")
         if decoded_total != words[15]:
             problems.append("decoded total %d, config says %d" % (decoded_total, words[15]))
+        if engine.blocks_fetched(survivors) != words[16]:
+            problems.append("%d blocks fetched, config says %d" % (engine.blocks_fetched(survivors), words[16]))
         print("%s: %d records, survivors %s, decoded %d: %s" % (
             folder, len(records), ["%016x" % m for m in survivors], decoded_total,
             "; ".join(problems) or "consistent"))

@@ -236,8 +236,9 @@ class CaseFileTest(unittest.TestCase):
             self.assertEqual(total, decoded)
             with open(os.path.join(folder, "config.hex")) as handle:
                 lines = handle.read().split()
-            self.assertEqual(len(lines), 16)
+            self.assertEqual(len(lines), 17)
             self.assertTrue(all(len(x) == 8 for x in lines))
+            self.assertEqual(int(lines[16], 16), 2)
         self.assertEqual(records[-1], engine.end_record(4))
 
 
@@ -278,9 +279,10 @@ class CommittedCasesTest(unittest.TestCase):
 
     def test_cases_consistent(self):
         for name in self.names:
-            case, records, _, decoded = casefiles.recompute(os.path.join(self.root, name))
+            case, records, survivors, decoded = casefiles.recompute(os.path.join(self.root, name))
             self.assertEqual(records, case["expected"], name)
             self.assertEqual(decoded, case["words"][15], name)
+            self.assertEqual(engine.blocks_fetched(survivors), case["words"][16], name)
 
     def test_generator_reproduces_files(self):
         with tempfile.TemporaryDirectory() as folder:
@@ -296,6 +298,14 @@ class CommittedCasesTest(unittest.TestCase):
                     with open(os.path.join(self.root, name, file_name)) as committed, \
                             open(os.path.join(folder, name, file_name)) as fresh:
                         self.assertTrue(committed.read() == fresh.read(), "%s/%s" % (name, file_name))
+
+    def test_small_fetches_its_survivors(self):
+        _, _, survivors, _ = casefiles.recompute(os.path.join(self.root, "small"))
+        self.assertEqual(engine.blocks_fetched(survivors), len(make_cases.SMALL_SURVIVORS))
+
+    def test_many_fetches_every_block(self):
+        _, survivors, _ = make_cases.many_case().run()
+        self.assertEqual(engine.blocks_fetched(survivors), make_cases.MANY_COLUMNS * make_cases.BLOCKS)
 
     def test_altered_case_is_caught(self):
         with tempfile.TemporaryDirectory() as folder:

@@ -140,8 +140,8 @@ def walk_sequences(data):
 def load_case(folder):
     files = {name: read_words(folder, name, digits) for name, digits in CASE_FILES}
     words = files["config.hex"]
-    if len(words) != 16:
-        raise CaseError("%s: config.hex has %d words, expected 16" % (folder, len(words)))
+    if len(words) != 17:
+        raise CaseError("%s: config.hex has %d words, expected 17" % (folder, len(words)))
     columns = words[14]
     checks = (
         ("summary.hex", len(files["summary.hex"]), summary.BEATS * columns, "512 beats per column"),
@@ -181,6 +181,9 @@ def load_case(folder):
         mask = summary.probe(summary.beats_to_banks(beats), config.literals)
         survivors += [(mask >> b) & 1 == 1 for b in range(summary.BLOCKS)]
     fetched = [block for block, kept in zip(blocks, survivors) if kept]
+    if len(fetched) != words[16]:
+        raise CaseError("%s: %d blocks survive the probe, config.hex word 16 says %d fetched" % (
+            folder, len(fetched), words[16]))
     if sum(block.decoded for block in fetched) != words[15]:
         raise CaseError("%s: fetched blocks decode to %d bytes, config.hex word 15 says %d" % (
             folder, sum(block.decoded for block in fetched), words[15]))

@@ -17,7 +17,7 @@ module case_memory #(
   input  logic         din_tready
 );
 
-  logic [31:0]  config_words [0:15];
+  logic [31:0]  config_words [0:16];
   logic [255:0] summary [0:4095];
   logic [95:0]  blocks [0:511];
   logic [7:0]   bytes [0:262143];
@@ -40,7 +40,7 @@ module case_memory #(
     $readmemh({folder, "/summary.hex"}, summary);
     $readmemh({folder, "/blocks.hex"}, blocks);
     $readmemh({folder, "/bytes.hex"}, bytes);
-    if ($isunknown(config_words[15])) begin
+    if ($isunknown(config_words[16])) begin
       $error("CHECK FAIL: case %s could not be read", folder);
       $finish;
     end

@@ -125,7 +125,7 @@ module isolation_tb;
   end
 
   // hit records against the case's expected records
-  logic [31:0] config_words [0:15];
+  logic [31:0] config_words [0:16];
   logic [63:0] expected [0:65535];
   int records = 0;
   int searches_done = 0;
@@ -169,6 +169,10 @@ module isolation_tb;
     end
     $readmemh({folder, "/config.hex"}, config_words);
     $readmemh({folder, "/expected.hex"}, expected);
+    if ($isunknown(config_words[16])) begin
+      $error("CHECK FAIL: case %s could not be read", folder);
+      $finish;
+    end
 
     reset_both(60.0);
     repeat (20) @(posedge clk);
