@@ -58,9 +58,8 @@ include scripts/frozen.mk
 # proof of the copy engine's write backlog bound
 include scripts/formal.mk
 
-# the blocks-fetched ECO: patched sources, its layout and its checks
-include eco/sources.mk
-include eco/eco.mk
+# BLOCKS_FETCHED: the bench against faulty counters, and a proof of the step
+include scripts/counter.mk
 
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
@@ -121,7 +120,7 @@ endef
 $(foreach file,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(file))))
 
 # the power grid stage rewrites the bump map
-$(HANDOFF)/bump_map.csv: $(if $(LAYOUT_BY_ECO),$(LAYOUT_BY_ECO),$(LAYOUT_DIR))/2_pdn.odb
+$(HANDOFF)/bump_map.csv: $(LAYOUT_DIR)/2_pdn.odb
 
 # Self-contained hand-off constraints, one file a mode and corner. Each is
 # written in a session on the final netlist and the parasitics that the
@@ -419,47 +418,36 @@ define step_summary
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Release 1.1's layout rebuilt to its final DEF and signed off, then the
-# blocks-fetched ECO on it, its hand-off views and its sign-off, both at the
-# release bars, the IR results, the hand-off SDC and timing views against the
-# ECO's sign-off, and the own scripts that sign-off does not cover. Those on
-# netlists and layouts run on the ECO's, and those on the lanes' RTL and the
-# workload on the released sources. Only SIGNOFF PASS passes, and with
+# Every level to GDS, then sign-off at the release bars beside the hand-off
+# views, the IR results, the hand-off SDC and timing views against sign-off's
+# slack, and the own scripts that sign-off does not cover, the checks of the
+# physical hand-off views among them. Only SIGNOFF PASS passes, and with
 # --release an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
-SIGNOFF_ECO_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power frozen-floorplan
-SIGNOFF_BASE_CHECKS := lane-trials workload-record directed backlog
+SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power lane-trials \
+  workload-record frozen-floorplan directed backlog counter
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
-ECO_SIGNOFF_RUN ?= signoff run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),build,,$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_OUTPUTS) $(FINAL_GDS))
-	$(call run_step,$(SIGNOFF_STEPS_DIR),base-def,build,$(MAKE) --no-print-directory check-base-def)
-	@$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco-layout
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-signoff,eco,$(ECO_SIGNOFF_RUN),SIGNOFF PASS)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),ir,eco-signoff,$(MAKE) --no-print-directory eco-handoff-ir)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),views-timing,views eco-signoff,$(MAKE) --no-print-directory eco-check-views-timing)
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-eco-check-,$(SIGNOFF_ECO_CHECKS)) \
-	  $(addprefix signoff-check-,$(SIGNOFF_BASE_CHECKS))
-	$(call step_summary,$(SIGNOFF_STEPS_DIR),build base-def signoff eco views eco-signoff ir views-timing \
-	  $(SIGNOFF_BASE_CHECKS) $(addprefix eco-,$(SIGNOFF_ECO_CHECKS)))
+	@$(MAKE) --no-print-directory -j 2 signoff-run signoff-views
+	$(call run_step,$(SIGNOFF_STEPS_DIR),ir,signoff,$(MAKE) --no-print-directory handoff-ir)
+	$(call run_step,$(SIGNOFF_STEPS_DIR),views-timing,views signoff,$(MAKE) --no-print-directory check-views-timing)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+	$(call step_summary,$(SIGNOFF_STEPS_DIR),build signoff views ir views-timing $(SIGNOFF_CHECKS))
 
-# the base's sign-off beside the ECO and its views
-signoff-base:
+# sign-off beside the views
+signoff-run:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
 
-signoff-eco-layout:
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco,build,$(MAKE) --no-print-directory eco-finish eco-gds)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),views,eco,$(MAKE) --no-print-directory eco-views)
+signoff-views:
+	$(call run_step,$(SIGNOFF_STEPS_DIR),views,build,$(MAKE) --no-print-directory views)
 
 signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
-
-signoff-eco-check-%:
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-$*,eco views,$(MAKE) --no-print-directory eco-check-$*)
 
 # Continuous integration: the sources' checks, coverage and mutants among
 # them, the workload record and the lane trials, beside the flow through
@@ -468,7 +456,7 @@ CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_STEPS := sources model records trials directed backlog synthesis placement early equivalence placed-check placed-check-bad \
-  floorplan-check floorplan-check-bad eco-sources
+  floorplan-check floorplan-check-bad counter
 
 $(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
 
@@ -480,8 +468,8 @@ ci:
 ci-sources:
 	$(call run_step,$(CI_DIR),sources,,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY))
 
-ci-eco-sources:
-	$(call run_step,$(CI_DIR),eco-sources,,$(MAKE) --no-print-directory check-eco-sources)
+ci-counter:
+	$(call run_step,$(CI_DIR),counter,,$(MAKE) --no-print-directory check-counter)
 
 ci-model:
 	$(call run_step,$(CI_DIR),model,,python3 -m model.test_model)

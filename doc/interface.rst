@@ -591,7 +591,8 @@ columns fetches at most 4,194,304 blocks, so 23 bits hold every count. The regis
 cleared by an accepted START and by the core reset, and it keeps its value through ABORT,
 the end of a search and a self-test. Summary requests, flushes and chunk requests with a
 chunk number above 0 are not counted, and a self-test issues no fetch request. A
-transfer shows in the count two ``clk`` cycles after its handshake.
+transfer shows in the count two ``clk`` cycles after its handshake. The register was added in
+release 1.2.
 
 Access rules
 ~~~~~~~~~~~~
@@ -870,7 +871,7 @@ Each case is a folder ``tests/cases/NAME/`` of files for ``$readmemh``.
    * - file
      - contents
    * - ``config.hex``
-     - 16 words of 8 hex digits: 0 ``COLUMN_FIRST``, 1 ``COLUMN_COUNT``, 2 ``LIT_LEN``, 3 to 10 LIT0_LO, LIT0_HI to LIT3_LO, LIT3_HI, 11 number of expected records with the end record, 12 lines of ``blocks.hex``, 13 lines of ``bytes.hex``, 14 columns in ``summary.hex``, 15 decoded bytes of all surviving blocks. The model with the blocks-fetched patch (eco/model.patch) writes a 17th word, 16, the BLOCKS_FETCHED value of an uninterrupted search
+     - 17 words of 8 hex digits: 0 ``COLUMN_FIRST``, 1 ``COLUMN_COUNT``, 2 ``LIT_LEN``, 3 to 10 LIT0_LO, LIT0_HI to LIT3_LO, LIT3_HI, 11 number of expected records with the end record, 12 lines of ``blocks.hex``, 13 lines of ``bytes.hex``, 14 columns in ``summary.hex``, 15 decoded bytes of all surviving blocks, 16 the BLOCKS_FETCHED value of an uninterrupted search
    * - ``summary.hex``
      - 512 beats of 64 hex digits per column, columns in order from ``COLUMN_FIRST``, line 512i + beat holding that beat of column ``COLUMN_FIRST`` + i
    * - ``blocks.hex``
@@ -897,7 +898,7 @@ Each case is a folder ``tests/cases/NAME/`` of files for ``$readmemh``.
    * - ``small``
      - column 0xA00 with 8 surviving blocks of 1024 bytes (blocks 3, 9, 17, 26, 33, 41, 50 and 62) for reset, power and abort tests
    * - ``many``
-     - 16 columns of 64 short blocks that all survive, so that one search fetches 1,024 blocks and sets bits 9 and 10 of BLOCKS_FETCHED. Only the patched model writes it, into the ECO's copy of the sources (build/eco/src)
+     - 16 columns of 64 short blocks that all survive, so that one search fetches 1,024 blocks and sets bits 9 and 10 of BLOCKS_FETCHED.
 
 ``tests/cases/bist/signature.hex`` holds the fault-free signatures for ``LANES``
 = 3, 4 and 5 on lines 0, 1 and 2.

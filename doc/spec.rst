@@ -657,131 +657,48 @@ Later RTL changes need a reason from a report, a review or a failing test. The l
 revision of release 1.1 (the command skid, the walk without its idle cycle and writes
 from six waiting words) is the one change since, for the margin that runs/lane-rate.rst
 found missing. It moved no pin, region or bump (section Fixed positions).
-The blocks-fetched register of release 1.2 changes no file of rtl/. It is a patch
-applied to a copy of the sources and an ECO on release 1.1's layout (section
-Blocks-fetched ECO).
+The blocks-fetched register (section Blocks fetched) entered release 1.2 as a functional
+ECO on release 1.1's routed database and joined the RTL in release 1.3. The load enables
+of release 1.3 (section Clock gating of the always-on units) are the other change, made
+for the always-on rail's idle power that the power table of release 1.1 showed.
 
-Blocks-fetched ECO
-==================
+Blocks fetched
+==============
 
 BLOCKS_FETCHED counts the blocks whose first chunk request was transferred in the
 current or last search (interface specification, section Registers), so that software
-can see how well the summaries prune. SURVIVORS shows only the last column's mask. The
-register is added as a functional ECO on release 1.1's routed database. The RTL,
-testbench, floorplan and layout scripts of release 1.1 stay as they are, so make still
-rebuilds that database to the same final DEF (md5 ed99f1dc). The RTL, bench and model
-changes are patches in eco/, which make applies to a copy of the sources.
+can see how well the summaries prune. SURVIVORS shows only the last column's mask.
 
-Logic
------
-
-The block scheduler gets a registered strobe, ``u_sched.first_chunk_sent``, which is
+The block scheduler has a registered strobe, ``u_sched.first_chunk_sent``, which is
 set for one cycle by each transfer on the fetch port with ``fetch_req[47:46]`` = 1 and
-``fetch_req[20:14]`` = 0. The engine-side register block gets a 23-bit counter on
+``fetch_req[20:14]`` = 0. The engine-side register block has a 23-bit counter on
 ``clk``, ``u_regs.u_engine.blocks_fetched``, which is cleared by the registered start
 pulse (``search_start``) or the core reset, steps on the strobe and is read through the
 block's read multiplexer at 0x04C. The strobe is taken from the port's handshake rather
 than from the scheduler's arbitration, so the count follows what the memory system
-received, including the requests that still leave after an ABORT.
+received, including the requests that still leave after an ABORT. A strobe taken from a
+register that holds while ``fetch_ready`` is low would count a block once for every
+cycle of the stall.
 
-Placement and clock
--------------------
+Release 1.2 added the register as a functional ECO of 171 cells on release 1.1's final
+layout, with its own sign-off configuration, and that release is rebuilt from its own
+commit (README). From release 1.3 the register is ordinary RTL, synthesized and laid out
+with the rest of the design.
 
-The ECO script reads release 1.1's final database, fixes every existing cell in place
-and inserts the new cells in free sites, where filler and decap cells give way. The
-strobe flop is placed beside the fetch output register (``u_sched.fetch_valid``), and
-the counter, its incrementer, the address decode and the read multiplexer beside the
-engine-side register block. Incremental routing, timing repair on the new nets only,
-fill and extraction follow.
-
-The new flops must be clocked from a leaf net of the ``clk`` tree whose path back to
-the ``clk`` port passes no clock gate. The script finds such a leaf by tracing the tree
-and refuses any other. Near both insertion points most leaves are gated or belong to
-``pclk``. In release 1.1, ``fetch_req`` and ``queue_request`` (48 flops each) sit
-behind inferred clock gates, as do 398 of the 410 flops of the engine-side register
-block, ``ack_rdata`` among them, and the APB bridge's ``pclk`` flops lie next to them.
-``fetch_valid`` and 12 flops of the register block, its handshake, state and start
-flops among them, are on ungated ``clk`` leaves. A strobe behind the gate of
-``fetch_req`` stays high while ``fetch_ready`` is low after a first chunk transfer,
-about 10% of the workload's cycles, and counts the block once for every cycle of the
-stall. A counter behind a gate of the register block counts only while that gate is
-open. A counter on a ``pclk`` leaf would mix clocks in a clk-domain chain and enter
-``pclk`` flops without a synchronizer. If the counter is given a clock gate of its own,
-the gate's test enable is driven by ``scan_en`` like every other gate.
-
-Scan and power domains
-----------------------
-
-The 24 new flops are scan flops. They join chain 3, the clk-domain chain on VDD with
-the fewest flops (2,317 in release 1.1, against 2,318 in chain 4), by rewiring its scan
-nets, which brings it to 2,341. The lane chains of 6,346 flops still set the shift
-time. The ECO writes its own scan chain report, and the scan shift simulation of the
-ECO netlist reads that report instead of the base flow's. No new cell enters PD_LANE,
-so the isolation, the lane chains, VDD_LANE and the UPF are unchanged.
-
-Area estimate
--------------
-
-The estimate below takes each cell's area from the kit's LEF. The incrementer is a
-carry lookahead over groups of four bits with an exclusive-or and a clear gate per bit,
-and the read multiplexer adds two gates to each of bits 0 to 22.
-
-.. list-table:: Estimated cells of the ECO
-   :header-rows: 1
-
-   * - Item
-     - Cells
-     - Area (um2)
-   * - scan flops (23 counter bits and the strobe), SDFHx1
-     - 24
-     - 8.75
-   * - incrementer and clear: 23 XOR2xp5, 32 NOR2xp33, 9 NAND2xp5, 6 NOR4xp25,
-       6 NOR3xp33
-     - 76
-     - 6.37
-   * - strobe decode: 2 NOR4xp25, NAND3xp33, NOR3xp33
-     - 4
-     - 0.32
-   * - address decode: 3 NOR4xp25, NAND3xp33, NOR2xp33, AND2x2, OR2x2
-     - 7
-     - 0.57
-   * - read multiplexer: 23 AND2x2, 23 OR2x2
-     - 46
-     - 4.02
-   * - total
-     - 157
-     - 20.03
-
-With 11% for the clock tree and timing repair, as for the scan flop in section
-Utilization, the ECO adds about 22.2 um2. The final layout of release 1.1 counts
-16,445.0 um2 of standard cells and 9,831.4 um2 of macros, which leaves 103.1 um2 below
-the bound of 53%. The ECO takes about 0.045 point of it, so utilization is expected at
-52.84%. These figures are an estimate. The ECO run's figures replace them in
-runs/eco-blocks-fetched.rst.
-
-Sign-off and verification
--------------------------
-
-The ECO has its own sign-off configuration, signoff/grep_engine_eco.toml, with the same
-limits as grep_engine's. Its ``[frozen]`` table starts from release 1.1's final layout
-and keeps the ports, pins, pin order, outline and placement, and its own goals bound the
-cells added, the cells moved (none) and the nets rerouted. Equivalence is proved against
-the resynthesized patched RTL.
-
-The patched bench counts the first chunk transfers at the fetch port itself and
-compares BLOCKS_FETCHED with that count in every run. It compares with the reference
-model only after uninterrupted searches, because an ABORT lets the requests already in
-the fetch port go out. One case holds ``fetch_ready`` low after a first chunk transfer.
-The largest bench search fetches 256 blocks, so no run sets counter bits 9 to 22. The
-mutants of the ECO configuration are drawn on the patched RTL and recorded before the
-ECO lands. A mutant that survives gets a better test (many short blocks, or a proof of
-the counter's step), and neither the draw nor the design is changed for it.
+The bench counts the first chunk transfers at the fetch port itself and compares
+BLOCKS_FETCHED with that count in every run. It compares with the reference model only
+after uninterrupted searches, because an ABORT lets the requests already in the fetch
+port go out. One case holds ``fetch_ready`` low after a first chunk transfer. The
+largest search of the bench (run ``many``) fetches 1,024 blocks and sets counter bits up
+to 10, so the counter's step over all 23 bits is proven by k-induction (``make
+counter-proof``, which must refuse a counter whose bit 15 never sets). ``make
+counter-bench-bad`` requires the bench to refuse three faulty counters.
 
 Verification
 ============
 
 The top-level testbench (tb/grep_engine_tb.sv) checks every hit record against the
-reference model (model/) on the cases in tests/cases/, in ten runs.
+reference model (model/) on the cases in tests/cases/, in eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -811,12 +728,10 @@ reference model (model/) on the cases in tests/cases/, in ten runs.
    * - abort
      - abort at several points of a search, then a full search
    * - many
-     - with the blocks-fetched patches only: a search of 1,024 short blocks, with
-       BLOCKS_FETCHED read every 300 cycles
+     - a search of 1,024 short blocks, with BLOCKS_FETCHED read every 300 cycles
 
-With the blocks-fetched patches (eco/tb.patch) every run also checks BLOCKS_FETCHED
-against a count of first chunk transfers taken at the fetch port, and against the
-model's count after every uninterrupted search (runs/eco-bench.rst).
+Every run also checks BLOCKS_FETCHED against a count of first chunk transfers taken at
+the fetch port, and against the model's count after every uninterrupted search.
 
 The project's own netlist checks (scripts/) run on the final netlist: a scan shift
 through every chain, a four-state reset check of the control outputs, the isolation

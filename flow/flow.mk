@@ -47,11 +47,6 @@ define layout_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/logs/times.txt
 endef
 
-FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v)
-
-# A layout folder whose final database an ECO writes has no stages.
-ifndef LAYOUT_BY_ECO
-
 # floorplan
 $(LAYOUT_DIR)/1_floorplan.inputs: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl $(layout_common) FORCE
 	$(call content_stamp,$(layout_version) die_height=$(DIE_HEIGHT))
@@ -95,13 +90,13 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.inputs
 	$(call layout_stage,eco)
 
 # fill, final database and netlists
+FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v)
+
 $(LAYOUT_DIR)/7_final.inputs: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(layout_common) FORCE
 	$(call content_stamp,$(layout_version))
 
 $(FINAL_OUTPUTS) &: $(LAYOUT_DIR)/7_final.inputs
 	$(call layout_stage,finish)
-
-endif
 
 # Parasitics of the final layout, from its DEF and the kit's extraction rules,
 # in OpenROAD (see tools/README.rst); one extraction serves both corners.
