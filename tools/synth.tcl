@@ -103,8 +103,15 @@ if {$units_only} {
 }
 
 # netlist build
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/hints
+# With SYNTH_BORDERS the kept lanes are built to the port times and loads of an
+# earlier run, so that edits outside them leave their netlist as it was.
+set build_options [list -effort $::env(SYNTH_EFFORT) -stages $out/hints]
+if {$::env(SYNTH_BORDERS) ne ""} {
+  lappend build_options -borders $::env(SYNTH_BORDERS)
+}
+synthesize {*}$build_options
 write_hints $out/hints
+report_borders > $out/borders.txt
 write_netlist $out/$top.synth.v
 write_register_record $out/registers.tsv
 

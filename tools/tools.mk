@@ -40,12 +40,15 @@ SYNTH_CLOCK_GATE_BITS := 16
 # three-lane netlist, came 57 ps nearer the clock with 2% fewer cells.
 SYNTH_EFFORT := high
 
-SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+# port times and loads of the lanes, from release 1.1's synthesis (make lane-borders)
+SYNTH_BORDERS := tools/lane_borders.txt
+
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_BORDERS=$(SYNTH_BORDERS) SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
   ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_MACROS='$(MACROS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) \
   SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(BUILD)/syn/%.inputs: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+$(BUILD)/syn/%.inputs: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SYNTH_BORDERS) FORCE
 	$(call content_stamp,$(shell $(GATESYN) --version) $(SYNTH_ENV))
 
 $(BUILD)/syn/%.synth.v: $(BUILD)/syn/%.inputs
@@ -57,6 +60,22 @@ $(BUILD)/syn/%.synth.v: $(BUILD)/syn/%.inputs
 	@grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log || true
 	@cat $(@D)/units.txt $(@D)/flavours.txt
 	@grep "^worst\|^total" $(@D)/results.txt
+
+# The lanes' port times and loads come from the synthesis of release 1.1's
+# sources, whose lane netlist the later releases keep. This rule writes them
+# again from that commit with the script as it stands.
+LANE_BORDERS_RELEASE := ecc453d
+LANE_BORDERS_DIR := $(BUILD)/lane-borders
+
+lane-borders:
+	rm -rf $(LANE_BORDERS_DIR) && mkdir -p $(LANE_BORDERS_DIR)/src
+	git archive $(LANE_BORDERS_RELEASE) rtl constraints | tar -x -C $(LANE_BORDERS_DIR)/src
+	cd $(LANE_BORDERS_DIR)/src && $(SYNTH_ENV) SYNTH_BORDERS= SYNTH_DIR=$(abspath $(LANE_BORDERS_DIR)) \
+	  $(GATESYN) $(abspath tools/synth.tcl) > $(abspath $(LANE_BORDERS_DIR))/synth.log 2>&1 \
+	  || { tail -20 $(LANE_BORDERS_DIR)/synth.log; echo "lane borders: FAIL: synthesis of $(LANE_BORDERS_RELEASE) stopped"; exit 1; }
+	{ echo "# written by make lane-borders from the synthesis of $(LANE_BORDERS_RELEASE)"; cat $(LANE_BORDERS_DIR)/borders.txt; } > $(SYNTH_BORDERS)
+
+.PHONY: lane-borders
 
 # Equivalence with the RTL, in two proofs that chain. The synthesized netlist is
 # proved against the RTL with the hints of its own synthesis run (about a
