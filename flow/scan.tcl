@@ -154,21 +154,16 @@ proc clock_root {pin} {
   return none
 }
 
-# Order flops in bands across their bounding box, alternating direction,
-# so that the chain ends next to the point it leaves from.
-proc order_by_bands {flops end_x end_y} {
-  set xs {}
-  set ys {}
-  foreach inst $flops {
-    lassign [inst_center $inst] x y
-    lappend xs $x
-    lappend ys $y
-  }
+# Order points {x y item} in bands across their bounding box, alternating
+# direction, so that the chain ends next to the point it leaves from.
+proc order_by_bands {points end_x end_y} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [tcl::mathfunc::max {*}$xs]
   set y0 [tcl::mathfunc::min {*}$ys]
   set y1 [tcl::mathfunc::max {*}$ys]
-  set count [llength $flops]
+  set count [llength $points]
   set area [expr {max(1.0, double($x1 - $x0) * ($y1 - $y0))}]
   set band [expr {max(2.7 * $::dbu, 2.0 * sqrt($area / $count))}]
   set bands [expr {max(1, int(ceil(($y1 - $y0 + 1) / $band)))}]
@@ -176,9 +171,10 @@ proc order_by_bands {flops end_x end_y} {
   for {set b 0} {$b < $bands} {incr b} {
     lappend rows {}
   }
-  foreach inst $flops x $xs y $ys {
+  foreach point $points {
+    lassign $point x y item
     set b [expr {min($bands - 1, int(($y - $y0) / $band))}]
-    lset rows $b [concat [lindex $rows $b] [list [list $x $inst]]]
+    lset rows $b [concat [lindex $rows $b] [list [list $x $item]]]
   }
   if {abs($end_y - $y0) < abs($end_y - $y1)} {
     set rows [lreverse $rows]
@@ -189,10 +185,55 @@ proc order_by_bands {flops end_x end_y} {
   foreach row $rows {
     set eastward [expr {(($bands - 1 - $index) % 2 == 0) == $east_last}]
     set sorted [lsort -real -index 0 [expr {$eastward ? "-increasing" : "-decreasing"}] $row]
-    foreach item $sorted {
-      lappend order [lindex $item 1]
+    foreach entry $sorted {
+      lappend order [lindex $entry 1]
     }
     incr index
+  }
+  return $order
+}
+
+# The flops of one inferred clock gate share a leaf of the tree, while
+# neighbours on different gates can be tens of picoseconds apart, and every
+# shift link between them then needs hold buffers. Each such group is
+# therefore stitched in one run, placed in the bands at its centre. Flops on
+# the ungated clock or behind a large gate are stitched one by one.
+set ::scan_group_limit 64
+
+proc order_by_gates {flops end_x end_y} {
+  set members [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    lassign [net_driver $net] kind driver
+    set key ""
+    if {$kind eq "pin" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set key [$net getName]
+    }
+    dict lappend members $key $inst
+  }
+  set points {}
+  dict for {key insts} $members {
+    if {$key eq "" || [llength $insts] > $::scan_group_limit} {
+      foreach inst $insts {
+        lappend points [concat [inst_center $inst] [list [list $inst]]]
+      }
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set located {}
+    foreach inst $insts {
+      lassign [inst_center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend located [list $x $y $inst]
+    }
+    set group [lmap item [lsort -real -index 0 [lsort -real -index 1 $located]] {lindex $item 2}]
+    lappend points [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] $group]
+  }
+  set order {}
+  foreach group [order_by_bands $points $end_x $end_y] {
+    lappend order {*}$group
   }
   return $order
 }
@@ -305,7 +346,7 @@ proc stitch_scan_chains {} {
     } else {
       lassign [pin_location $scan_out_port] end_x end_y
     }
-    set order [order_by_bands $flops $end_x $end_y]
+    set order [order_by_gates $flops $end_x $end_y]
 
     # a chain must not end on a synchronizer's first stage
     set last [lindex $order end]

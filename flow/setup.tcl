@@ -42,6 +42,10 @@ if {$tree_built} {
 }
 read_sdc $::env(LAYOUT_SDC)
 
+# Sign-off wants a buffer between every port and its logic, and setup repair
+# had taken out the one on presetn.
+set_opt_config -keep_port_buffers 1
+
 # test_mode is held by case analysis in every sign-off mode, so its port
 # paths are not worth repairing; it stays at its functional value here.
 # scan_en changes only in shift, at a tenth of the core clock, so its paths
