@@ -9,7 +9,8 @@ run (``+test=NAME`` of tb/grep_engine_tb.sv) or the flow run that covers the fin
 A second reading of the plan added D1 to D3, a review of the signed-off layout
 added L1 to L7, trials of a smaller lane on the released bench added W1 and W2, and
 the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3, and
-the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4.
+the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4, and the review of
+the always-on power revision (release 1.3) added Z1 to Z3 and z1 to z5.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +370,78 @@ the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4.
        gets a better test (many short blocks, or a proof of the counter's step), never a
        change of the draw or the design.
      - mutants of the ECO configuration in CI
+   * - Z1
+     - S
+     - The area headroom of about 80 um2 was read from release 1.2's layout, which is
+       release 1.1's with 171 cells added. A new synthesis of the folded RTL gives about
+       1,200 cells more than release 1.1's layout, worth 100 to 200 um2 against 103 um2
+       from 52.79% to the bound of 53%, so the folded RTL alone can pass 53% before any
+       enable is added.
+     - Step 1 ends with a whole re-implementation of the folded RTL on the frozen
+       floorplan, whose utilization, timing and power are the revision's baseline. Its
+       first layout came to 53.43%: synthesis had drawn the unchanged lane anew (60 um2
+       more logic a lane) because its port times moved. The lanes are now held to
+       release 1.1's port times, and the flow stitches each clock gate's flops in one
+       scan run.
+     - utilization check of the baseline runs (runs/baseline-1.3.rst)
+   * - Z2
+     - S
+     - A lane-only change moved VDD by 0.89 mW at idle through its clock tree, and two
+       layouts of one netlist differed by 0.32 mW of sign-off's peak power, while 10% of
+       the idle figure is 0.96 mW. The release decision could then be made by the new
+       clock tree rather than by the enables.
+     - Thresholds and the peak condition are judged against the baseline run on the
+       locked bench, laid out with the same flow as the revision. The per-instance
+       power of ``din_stage``, the probe unit and their clock subtrees is given on both
+       layouts, so that the gain is credited to the enables and the rest shown as
+       layout change.
+     - power tables of the baseline and the revision (runs/power-idle.rst,
+       runs/clock-gating.rst)
+   * - Z3
+     - S
+     - After the fold every case's config.hex has 17 words, and the workload record
+       generator refused any other count than 16, so the workload-record step of CI and
+       of ``make signoff`` would stop on the first landing.
+     - The fold's commit makes the generator require 17 words and check word 16 against
+       the blocks that survive the probe, and writes the record again.
+     - records step of CI; workload-record step of ``make signoff``
+   * - z1
+     - m
+     - ``bank_addr`` already sits behind an inferred gate, and ``trigram`` and
+       ``read_and`` see constant inputs while idle, so the probe lever saves only the
+       clock pins of 88 flops.
+     - The probe lever is costed as clock pins only, and the 20% rests on
+       ``din_stage``.
+     - diagnosis (runs/power-idle.rst)
+   * - z2
+     - m
+     - The plan rejected a multiplexer per bit for its area, which the headroom it
+       quoted would have held.
+     - The reason is the clock pins, which a multiplexer keeps toggling. Synthesis makes
+       clock gates of the enables, and no data multiplexer is added.
+     - specification, section Clock gating of the always-on units
+   * - z3
+     - m
+     - The isolation check fails a flop only where the power-cycled copy is unknown and
+       the reference copy known, and ``read_and`` loads SRAM read data that stays unknown
+       until the first access, so loading the held registers in reset would not make
+       them known.
+     - The reset rule is stated against the checks as they are. No held register is
+       reset or loaded in reset, and every read of one is qualified by its valid.
+     - isolation and four-state reset simulations of the final netlist
+   * - z4
+     - m
+     - A drawn mutant that holds a new enable at 1 changes no port and survives, and
+       the mutant bar has no margin.
+     - Checkers of the load and hold rules bind into ``din_stage`` and the probe unit.
+       Sign-off refuses a bench that reaches inside the design, so they run in ``make
+       held-registers`` on every bench run, and ``make held-bad`` requires them to refuse
+       five copies whose enables load in every cycle. The draw on the changed RTL is run
+       and recorded before the change lands.
+     - held-registers and held-bad in CI and ``make signoff``; mutants in CI
+   * - z5
+     - m
+     - The case memory and the isolation bench read config.hex into 16-entry arrays, so
+       the 17-word cases had never met them.
+     - The fold's commit widens both arrays, and both stop when word 16 is missing.
+     - four-state reset and isolation simulations of the baseline netlist

@@ -477,6 +477,78 @@ only on a rising request after it has seen the request low since its own reset.
 ``rail_ack`` is asynchronous and passes a two-flop synchronizer. The reset of each domain
 is synchronized into the other. No synchronizer stage carries a reset.
 
+Clock gating of the always-on units
+===================================
+
+Registers on VDD load only when their data is used, so that they and the wires behind
+them stay still while the engine is idle. AXI4-Stream lets the sender change
+``din_tdata`` while ``din_tvalid`` is low, so a register slice that loads in every cycle
+switches with whatever the port carries. The registers below load on the listed enable
+and hold their value otherwise. Their control flops (``in_valid``, the valids of the
+output slice, ``trigram_read`` and the probe's read stages) still load in every cycle
+and are reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Loads when
+   * - ``din_stage``, input slice
+     - ``in_data``, ``in_keep``, ``in_tid``, ``in_last``
+     - 292
+     - ``din_tvalid`` is high
+   * - ``din_stage``, output slice
+     - ``sum_beat_data`` (also ``lane_beat_data``), ``lane_beat_bytes``,
+       ``lane_beat_last``, ``lane_beat_first``
+     - 264
+     - a beat is passed on (``to_summary``, or ``to_lane`` without ``stale``), which
+       sets ``sum_beat_valid`` or a bit of ``lane_beat_valid`` after the edge unless
+       reset clears them in that edge
+   * - probe unit
+     - ``trigram``
+     - 24
+     - the walk reads a trigram (``walk_read``), as ``trigram_read`` is set
+   * - probe unit
+     - ``read_and``
+     - 64
+     - the probe read is in its second stage (``stage2_read``), the cycle after the
+       banks' read, as ``stage3_read`` is set
+
+Synthesis turns each enable shared by 16 or more register bits into ICGx1 clock gates
+of at most 16 flops each: 19 for the input slice, 17 for the output slice, 2 for
+``trigram`` and 4 for ``read_and``. No data multiplexer per bit is used, because the
+register's clock pin would still toggle. Every new gate's test enable is joined to
+``scan_en`` in layout, as for the other inferred gates, and the gated flops stay in
+their scan chains.
+
+A held register is unknown from power-up until its first load. Every read of one is
+qualified by its valid: ``in_data``, ``in_keep``, ``in_tid`` and ``in_last`` are read
+only with ``in_valid`` (flush match, accepted beat, response length, tag check), the
+output slice only with ``sum_beat_valid`` (the probe unit's ``bank_wdata``) or
+``lane_beat_valid`` (the lanes' input buffers), ``trigram`` only through
+``trigram_read``, and ``read_and`` only when ``stage3_read`` is set. None of them is
+reset or loaded during reset. The isolation simulation fails a flop that is unknown in
+the power-cycled copy and known in the reference copy, and these registers are outside
+PD_LANE and the same in both copies. The four-state reset check judges control outputs,
+which none of these registers reaches without its valid. Both simulations run on the
+final netlist.
+
+The load and hold rules above are checked on the RTL by two checkers bound into
+``din_stage`` and the probe unit (tb/tb_held_registers.sv, tb/tb_probe_registers.sv).
+Sign-off refuses a bench that reaches inside the design, so they are not in the bench's
+file list: ``make held-registers`` runs every bench run with them added, and ``make
+held-bad`` requires them to refuse copies of the RTL whose enables are held at 1, which
+no port shows. They have no target in the flat netlist and do not run there.
+
+The enable of the input slice comes from ``din_tvalid``, whose input delay is 450 ps,
+and ends at clock gates whose clock arrives ahead of the register leaves, so that path
+is shorter than the port register's own. The port registers keep their port budgets and
+the skew limit at port registers (50 ps). The in_keep to lane_ended path, the worst
+always-on path of release 1.2 (+47.6 ps in ``lanes_off``), starts at a register that
+is now behind a gate.
+
 Resets
 ======
 
