@@ -150,4 +150,62 @@ power-modes-bad: $(POWER_DIR)/power_table.rst tests/power/drop_design_section.aw
 	  echo "power-modes-bad: FAIL: the parallel stages did not name the failed peak run last, see $$log"; exit 1; \
 	fi
 
-.PHONY: power-modes power-modes-bad
+# VDD power by unit and kind from two of the reports above, the lanes-off
+# case first: the register table, the SAIF and the load enable estimate
+# belong to the first report's window.
+POWER_UNITS_REPORTS ?= $(POWER_DIR)/reports/tt.off.rpt $(POWER_DIR)/reports/tt.peak.rpt
+POWER_UNITS_SAIF ?= $(POWER_DIR)/idle.saif
+POWER_UNITS_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+POWER_UNITS_SETS ?= din_input=u_din:in_data,in_keep,in_tid,in_last \
+  din_output=u_din:sum_beat_data,lane_beat_bytes,lane_beat_last,lane_beat_first \
+  probe=u_probe:trigram,read_and pass_south=u_pt:south_stage pass_north=u_pt:pt_out
+POWER_UNITS_ENABLES ?= din_input,din_output,probe
+
+# $(call power_units,REPORTS,OUTPUT)
+power_units = python3 scripts/power_units.py $(1) --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+  --lef $(POWER_UNITS_LEFS) --rtl rtl/$(TOP).sv --upf upf/$(TOP).upf --saif $(POWER_UNITS_SAIF) \
+  --scope $(BENCH_TOP)/dut $(addprefix --set ,$(POWER_UNITS_SETS)) --enable $(POWER_UNITS_ENABLES) --output $(2)
+
+# the reports come from make power-modes, which this never starts
+power_units_inputs = for input in $(POWER_UNITS_REPORTS) $(POWER_UNITS_SAIF); do \
+  test -f $$input || { echo "power_units: FAIL: $$input is missing, make power-modes builds it"; exit 1; }; done
+
+power-units: scripts/power_units.py
+	@$(power_units_inputs)
+	$(call power_units,$(POWER_UNITS_REPORTS),$(POWER_DIR)/power_units.rst)
+
+# The script on two faulty copies of the first report, which it must refuse:
+# one without the line of an input flop, which the netlist still holds (or,
+# if that flop draws enough, the totals), one with that line's first figure
+# mangled.
+POWER_UNITS_BAD := $(POWER_DIR)/units_bad
+POWER_UNITS_FLOP := u_din.in_data[0]$$
+
+power-units-bad: scripts/power_units.py
+	@$(power_units_inputs)
+	@rm -rf $(POWER_UNITS_BAD)
+	@report=$(firstword $(POWER_UNITS_REPORTS)); name=$$(basename $$report); \
+	for fault in drop mangle; do \
+	  case $$fault in \
+	    drop) edit='{ name = $$5; gsub(/\\/, "", name) } index(name, flop) != 1'; \
+	      reason="$$name: (instance \S+ of the netlist has no line in the report|\w+ power of the instances adds to)" ;; \
+	    mangle) edit='{ name = $$5; gsub(/\\/, "", name) } index(name, flop) == 1 { $$1 = "1.0.0e-06" } { print }'; \
+	      reason="$$name:[0-9]+: '1\.0\.0e-06 .*' does not parse" ;; \
+	  esac; \
+	  mkdir -p $(POWER_UNITS_BAD)/$$fault && awk -v flop='$(POWER_UNITS_FLOP)' "$$edit" $$report > $(POWER_UNITS_BAD)/$$fault/$$name \
+	    || { echo "power-units-bad: FAIL: cannot write the $$fault copy of $$report"; exit 1; }; \
+	  if cmp -s $$report $(POWER_UNITS_BAD)/$$fault/$$name; then \
+	    echo "power-units-bad: FAIL: the $$fault edit changed nothing in $$report"; exit 1; fi; \
+	  if $(call power_units,$(POWER_UNITS_BAD)/$$fault/$$name,$(POWER_UNITS_BAD)/$$fault/power_units.rst) \
+	    > $(POWER_UNITS_BAD)/$$fault.log 2>&1; then \
+	    echo "power-units-bad: FAIL: the script passed the $$fault copy of $$report"; exit 1; \
+	  elif grep -Eq "^power_units: FAIL: .*/$$fault/$$reason" $(POWER_UNITS_BAD)/$$fault.log; then \
+	    echo "the script refused the $$fault copy, as it must:"; grep "^power_units: FAIL" $(POWER_UNITS_BAD)/$$fault.log; \
+	  else \
+	    echo "power-units-bad: FAIL: the script refused the $$fault copy for another reason, see $(POWER_UNITS_BAD)/$$fault.log"; exit 1; \
+	  fi; \
+	done; \
+	echo "power-units-bad: both faulty copies refused"
+
+.PHONY: power-modes power-modes-bad power-units power-units-bad
