@@ -61,6 +61,9 @@ include scripts/formal.mk
 # BLOCKS_FETCHED: the bench against faulty counters, and a proof of the step
 include scripts/counter.mk
 
+# load and hold checks of the registers with load enables, on the RTL
+include scripts/held.mk
+
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
@@ -425,7 +428,7 @@ endef
 # --release an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
 SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical power lane-trials \
-  workload-record frozen-floorplan directed backlog counter
+  workload-record frozen-floorplan directed backlog counter held
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
@@ -456,7 +459,7 @@ CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_STEPS := sources model records trials directed backlog synthesis placement early equivalence placed-check placed-check-bad \
-  floorplan-check floorplan-check-bad counter
+  floorplan-check floorplan-check-bad counter held
 
 $(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
 
@@ -470,6 +473,9 @@ ci-sources:
 
 ci-counter:
 	$(call run_step,$(CI_DIR),counter,,$(MAKE) --no-print-directory check-counter)
+
+ci-held:
+	$(call run_step,$(CI_DIR),held,,$(MAKE) --no-print-directory check-held)
 
 ci-model:
 	$(call run_step,$(CI_DIR),model,,python3 -m model.test_model)

@@ -1,0 +1,65 @@
+# Load and hold checks of the always-on registers with load enables. The
+# checkers bind into din_stage and the probe unit, and sign-off refuses a
+# bench that reaches inside the design, so they are added to the bench's file
+# list here rather than in design.json. They run on the RTL only.
+HELD_DIR := $(BUILD)/held
+HELD_CHECKERS := tb/tb_held_registers.sv tb/tb_probe_registers.sv
+HELD_NOTES := held registers checked from here|probe registers: load and hold checks start
+HELD_BAD_PATCHES := $(sort $(wildcard tests/held/*.patch))
+HELD_BAD_RUN := basic
+CLEAN_DIRS += $(HELD_DIR)
+
+# $(call held_sources,RTL FOLDER) lists the design, the cells and the bench with
+# the checkers ahead of the bench's top
+held_sources = $(addprefix $(1)/,$(RTL_FILES)) sim/asap7_cells.v \
+  $(filter-out tb/$(BENCH_TOP).sv $(HELD_CHECKERS),$(BENCH_FILES)) $(HELD_CHECKERS) tb/$(BENCH_TOP).sv
+
+# $(call held_run,RTL FOLDER,PLUSARGS,LOG) runs one bench run with the checkers
+held_run = $(call sim_bench,$(BENCH_TOP)) $(call held_sources,$(1)) $(2) +period_ns=1 > $(3) 2>&1
+
+# every run of the bench passes, and both checkers say that they ran
+held-registers: $(RTL_FILES) $(BENCH_FILES) $(HELD_CHECKERS) $(DESIGN)
+	@for file in $(HELD_CHECKERS); do test -f $$file || { echo "$@: FAIL: cannot run, no $$file"; exit 1; }; done
+	@mkdir -p $(HELD_DIR)/runs
+	@$(BENCH_RUNS_TEXT) | { runs=0; while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
+	  log=$(HELD_DIR)/runs/$$name.log; \
+	  $(call held_run,.,$$plusargs,$$log); \
+	  tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q "^BENCH FAIL" $$log \
+	    || { grep -m 1 "^BENCH FAIL" $$log; echo "$@: FAIL: the $$name run did not pass with the checkers, see $$log"; exit 1; }; \
+	  [ $$(grep -cE "$(HELD_NOTES)" $$log) -eq 2 ] \
+	    || { echo "$@: FAIL: a checker did not start in the $$name run, see $$log"; exit 1; }; \
+	  runs=$$((runs + 1)); \
+	done; \
+	[ $$runs -gt 0 ] || { echo "$@: FAIL: no bench run in $(DESIGN)"; exit 1; }; \
+	echo "$@: PASS, $$runs bench runs with both checkers bound"; }
+
+# The checkers must refuse copies of the RTL whose enables load in every
+# cycle, which no port shows: each slice of din_stage, lane_beat_bytes alone,
+# and each probe register. Each patch in tests/held/ goes on a copy of rtl/,
+# and the basic run must then stop on a checker.
+held-bad: $(RTL_FILES) $(BENCH_FILES) $(HELD_CHECKERS) $(HELD_BAD_PATCHES)
+	@test -n "$(HELD_BAD_PATCHES)" || { echo "$@: FAIL: cannot run, no patch in tests/held/"; exit 1; }
+	@for patch in $(HELD_BAD_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(HELD_DIR)/bad/$$name; \
+	  log=$$copy/test=$(HELD_BAD_RUN).log; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
+	  patch -p1 -s -d $$copy < $$patch || { echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
+	  $(call held_run,$$copy,+test=$(HELD_BAD_RUN),$$log); \
+	  first=$$(grep -m 1 "^BENCH FAIL" $$log); \
+	  if tail -1 $$log | grep -qx 'BENCH PASS' && [ -z "$$first" ]; then \
+	    echo "$@: FAIL: the $(HELD_BAD_RUN) run passed with $$patch"; exit 1; \
+	  elif echo "$$first" | grep -qE "^BENCH FAIL (held register|probe (trigram|read_and))"; then \
+	    echo "$@: the $(HELD_BAD_RUN) run refused $$patch, as it must:"; echo "  $$first"; \
+	  else \
+	    echo "$@: FAIL: the $(HELD_BAD_RUN) run with $$patch failed for another reason, see $$log"; exit 1; \
+	  fi; \
+	done; \
+	echo "$@: all $(words $(HELD_BAD_PATCHES)) faulty copies refused"
+
+check-held:
+	@$(MAKE) --no-print-directory held-registers
+	@$(MAKE) --no-print-directory held-bad
+
+.PHONY: held-registers held-bad check-held
