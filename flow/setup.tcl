@@ -87,6 +87,14 @@ proc is_clamp {inst} {
   return [regexp $::clamp_pattern [$inst getName]]
 }
 
+# the lane signal's input of a clamp gate; its other input is the isolation
+# enable, which must stay on VDD
+proc is_clamp_data_pin {pin} {
+  set inst [$pin getInst]
+  return [expr {[is_clamp $inst] && [regexp {[./]u_(and|or)$} [$inst getName]]
+    && [[$pin getMTerm] getName] eq "A"}]
+}
+
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
@@ -277,7 +285,7 @@ proc settle_domain_cells {} {
           }
           foreach load [$net getITerms] {
             set other [$load getInst]
-            if {[$load isInputSignal] && ![in_lane_group $other] && ![is_clamp $other]} {
+            if {[$load isInputSignal] && ![in_lane_group $other] && ![is_clamp_data_pin $load]} {
               set to_top 1
             }
           }
