@@ -8,8 +8,9 @@ PYTHON ?= python3
 # only in turning specify blocks off, and no source of the bench holds one.
 TRIAL_SIM ?= $(SIM_4STATE)
 
-# the bench of the work tree, or of the commit in TRIAL_BENCH_REV
-TRIAL_BENCH_REV ?=
+# The trials patch release 1.0.1's RTL, which has no BLOCKS_FETCHED, so they
+# run the bench of the last commit before that register joined the sources.
+TRIAL_BENCH_REV ?= e728767
 
 # Every trial patches the RTL of release 1.0.1, on which they were chosen; the
 # lane rate revision of release 1.1 is the last three patches together.
