@@ -1,4 +1,4 @@
-set stage_input 6_eco
+set stage_input 6_1_clock
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 

@@ -89,10 +89,17 @@ $(LAYOUT_DIR)/6_eco.inputs: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(layout_comm
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.inputs
 	$(call layout_stage,eco)
 
+# strong leaf buffers at the SRAMs' clock pins
+$(LAYOUT_DIR)/6_1_clock.inputs: $(LAYOUT_DIR)/6_eco.odb flow/clock_eco.tcl $(layout_common) FORCE
+	$(call content_stamp,$(layout_version))
+
+$(LAYOUT_DIR)/6_1_clock.odb: $(LAYOUT_DIR)/6_1_clock.inputs
+	$(call layout_stage,clock_eco)
+
 # fill, final database and netlists
 FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v)
 
-$(LAYOUT_DIR)/7_final.inputs: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(layout_common) FORCE
+$(LAYOUT_DIR)/7_final.inputs: $(LAYOUT_DIR)/6_1_clock.odb flow/finish.tcl $(layout_common) FORCE
 	$(call content_stamp,$(layout_version))
 
 $(FINAL_OUTPUTS) &: $(LAYOUT_DIR)/7_final.inputs
