@@ -12,10 +12,58 @@ and protocols are specified in the interface specification (doc/interface.rst), 
 architecture in the engine specification (doc/spec.rst).
 
 These notes describe release 1.1, which revises the lane's copy engine for a higher lane
-rate. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
+rate, and the sections Release 1.3 and Release 1.2 give what changed since. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
 positions, and the rest of the layout is new (final DEF checksum ed99f1dc). Unless a row
 names another source, the figures below come from the release 1.1 run, ``make signoff``
 on a clean checkout of commit ecc453d (runs/release-1.1.rst).
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of the same block on the frozen floorplan. BLOCKS_FETCHED
+(0x04C) is now part of the RTL, and the always-on registers that carry data in from
+``din_tdata`` and to the lanes load only with their valid (engine specification, section
+Clock gating of the always-on units), so the always-on rail draws far less while no
+data moves. The outline, PD_LANE, every pin, every bump, the UPF, the ports, the
+registers and the port budgets are unchanged, and so is every table of these notes that
+lists them. The hand-off views are again written from the flow's own database by ``make
+views`` into build/handoff/.
+
+What changes for an integrator, from the release 1.3 run (runs/release-1.3.rst):
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - worst setup slack at SS, func / lanes_off
+     - +35.3 / +47.6 ps
+     - +14.8 / +47.2 ps
+   * - worst hold slack at FF, func / lanes_off
+     - +6.1 / +7.8 ps
+     - +7.9 / +7.9 ps
+   * - power over the peak window (sign-off)
+     - 50.61 mW
+     - 46.90 mW
+   * - VDD with the lanes off, tt (power table, locked bench)
+     - 9.70 mW
+     - 7.83 mW
+   * - VDD_LANE at idle with the rail up, tt
+     - 4.73 mW
+     - 0.57 mW
+   * - utilization
+     - 52.84%
+     - 52.18%
+   * - scan chains 3 and 4 (``scan_in[3]``, ``scan_in[4]``)
+     - 2,341 and 2,318 flops
+     - 2,329 and 2,330 flops
+
+The power manager's figures for each case and rail are in section Power for the power
+manager below, taken from the release 1.3 power table. The chains are stitched so that
+the flops of each clock gate follow each other, which changes their order but not which
+flops each chain holds, except that chains 3 and 4 split the core's flops afresh. The
+lane chains of 6,346 flops still set the shift time.
 
 Release 1.2
 ===========
