@@ -761,8 +761,9 @@ Power for the power manager
 The block draws its power from two rails. VDD supplies PD_TOP, and VDD_LANE supplies
 PD_LANE, which holds the three lanes, their history SRAMs, the lane clock gates and the
 five clock buffers that feed only those gates. The figures below were computed on the
-release 1.1 layout (final DEF checksum ed99f1dc) from the final netlist with its extracted
-parasitics, the ss extraction serving for tt as well. The activity comes from the
+release 1.3 candidate's layout (commit c24ab8f, which differs from d556c7a by one clock
+buffer) from the final netlist with its extracted parasitics, the ss extraction serving
+for tt as well. The activity comes from the
 testbench's workload run, simulated on the same netlist without delays. Each instance
 is counted on the rail that its power pin connects to in the final DEF, and that set
 matches the layout's PD_LANE group. Internal and switching power are given at tt, and
@@ -798,11 +799,11 @@ shows the idle state with the rail still up. The outputs of the lane clock gates
 toggle in it, which the table step checks, while ``clk`` still reaches the clock pins of
 the three gates. The window also holds the host's status reads over APB. Note that the
 testbench drives new random data on ``din_tdata`` and ``pt_in`` in every cycle, valid or
-not. That data reaches the D pins of the lane input buffers through buffers in PD_LANE,
-which accounts for most of the idle power on VDD_LANE. A bus that holds its data while
-idle would draw less on both rails.
+not. Since release 1.3 the input register slice of ``din_stage`` loads only with
+``din_tvalid`` and the beat bus holds its data while idle, so that data reaches only the
+slice's D pins, and VDD_LANE at idle with the rail up is mostly leakage.
 
-.. list-table:: Power by case and rail in mW, make power-modes, release 1.1 run
+.. list-table:: Power by case and rail in mW, make power-modes, release 1.3 candidate
    :header-rows: 1
 
    * - Case
@@ -816,66 +817,66 @@ idle would draw less on both rails.
      - Of which SRAMs (tt)
    * - peak
      - VDD
-     - 6.07
-     - 3.94
-     - 1.22
+     - 5.48
+     - 3.52
+     - 1.23
      - 1.05
      - 1.04
-     - 11.07
+     - 10.05
      - 2.39
    * - peak
      - VDD_LANE
-     - 25.36
-     - 10.28
-     - 1.38
+     - 23.38
+     - 9.62
+     - 1.34
      - 0.50
-     - 0.46
-     - 36.15
+     - 0.45
+     - 33.50
      - 9.42
    * - average
      - VDD
-     - 5.11
-     - 3.93
-     - 1.22
+     - 4.38
+     - 3.41
+     - 1.23
      - 1.05
      - 1.04
-     - 10.09
+     - 8.83
      - 1.46
    * - average
      - VDD_LANE
-     - 23.64
-     - 9.61
-     - 1.38
+     - 21.37
+     - 8.78
+     - 1.33
      - 0.50
-     - 0.46
-     - 33.75
+     - 0.45
+     - 30.65
      - 8.68
    * - idle, lanes on
      - VDD
-     - 4.71
-     - 3.87
-     - 1.22
+     - 3.71
+     - 3.07
+     - 1.23
      - 1.05
      - 1.04
-     - 9.63
+     - 7.83
      - 1.03
    * - idle, lanes on
      - VDD_LANE
-     - 2.83
-     - 1.35
-     - 1.55
-     - 0.53
-     - 0.47
-     - 4.71
+     - 0.03
+     - 0.03
+     - 1.47
+     - 0.51
+     - 0.46
+     - 0.57
      - 0.39
    * - lanes off
      - VDD
-     - 4.71
-     - 3.87
-     - 1.22
+     - 3.71
+     - 3.07
+     - 1.23
      - 1.05
      - 1.04
-     - 9.63
+     - 7.83
      - 1.03
    * - lanes off
      - VDD_LANE
@@ -893,19 +894,18 @@ clock activity in the window. A summary bank, which is clocked in 5.6% of the cy
 the peak window, gets 5.6% of it. The last column gives the part of each total that
 rests on the SRAM views.
 
-Switching VDD_LANE off saves its whole idle draw, 4.71 mW at tt, of which 0.53 mW is
-leakage. The leakage saved is 1.55 mW at ss, 100 C and 0.47 mW at ff. Of each of these
-leakage figures, 0.39 mW is the history SRAMs' typical view.
+Switching VDD_LANE off saves its whole idle draw, 0.57 mW at tt, of which 0.51 mW is
+leakage. The leakage saved is 1.47 mW at ss, 100 C and 0.46 mW at ff. Of each of these
+leakage figures, 0.39 mW is the history SRAMs' typical view. In release 1.1 the idle
+draw was 4.71 mW, most of it the beat bus switching into the lanes' input buffers.
 
-Sign-off's power check gives 50.6 mW for the peak window. Counted as sign-off counts
-it, with 0.31 mW added flat for each of the 11 SRAMs (3.41 mW) to the cells' and SRAMs'
-46.15 mW at tt, the peak comes to 49.56 mW, 2.1% below sign-off. With the adder scaled
-by access rate, as in the table, the peak is 47.22 mW.
+Sign-off's power check gives 46.90 mW for the peak window (50.6 mW in release 1.1).
+Counted as sign-off counts it, with 0.31 mW added flat for each of the 11 SRAMs (3.41
+mW), the table's peak comes to 45.88 mW, 2.2% below sign-off.
 
-The figures were made by ``make power-modes`` (scripts/power.mk) in the release 1.1 run
-of commit ecc453d (runs/release-1.1.rst). Its four simulations and six timing sessions
-took 26 minutes three jobs at a time, beside the run's other checks, with about 2 GB per
-timing session. ``make power-modes-bad`` runs the table step on two faulty copies of the
+The figures were made by ``make power-modes`` (scripts/power.mk) on the candidate's
+layout (runs/clock-gating.rst). Its four simulations and six timing sessions take about
+half an hour three jobs at a time, with about 2 GB per timing session. ``make power-modes-bad`` runs the table step on two faulty copies of the
 typical peak report (the design section removed, and one instance raised by 1% of the
 total) and passes only when the step refuses each for that fault. It then replays the
 run's logs through the parallel stages with the peak window's simulation failing, and
