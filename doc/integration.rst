@@ -29,7 +29,8 @@ registers and the port budgets are unchanged, and so is every table of these not
 lists them. The hand-off views are again written from the flow's own database by ``make
 views`` into build/handoff/.
 
-What changes for an integrator, from the release 1.3 run (runs/release-1.3.rst):
+What changes for an integrator, from the release 1.3 run, ``make signoff`` on a clean
+checkout of commit d556c7a (runs/release-1.3.rst):
 
 .. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
