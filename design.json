@@ -5,6 +5,7 @@
     "rtl/cells/clamp_high.sv",
     "rtl/cells/clamp_low.sv",
     "rtl/cells/clock_gate.sv",
+    "rtl/cells/metal_tie.sv",
     "rtl/cells/reset_sync.sv",
     "rtl/cells/sram_256x128.sv",
     "rtl/cells/sram_256x64.sv",

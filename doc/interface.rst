@@ -477,7 +477,7 @@ Registers
 The registers are 32 bits wide, at byte offsets with ``paddr[1:0]`` = 0. Each
 access crosses to the ``clk`` domain by a four-phase handshake and takes about
 three ``pclk`` cycles plus the synchronization, during which ``pready`` is low.
-Every register resets to 0 with the core reset, except ID.
+Every register resets to 0 with the core reset, except ID and REVISION.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +539,14 @@ Every register resets to 0 with the core reset, except ID.
      - BLOCKS_FETCHED
      - RO
      - blocks fetched in the current or last search (see below)
+   * - 0x050
+     - REVISION
+     - RO
+     - [7:0] metal revision, 0 in the base layout
+   * - 0x054
+     - ECO_CTRL
+     - RW
+     - [7:0] reserved for metal-only changes, read back as written, no effect in the base layout
 
 Bits outside the listed fields read as 0 and ignore writes. Literal bytes beyond
 the literal's length are ignored. ``COLUMN_COUNT`` above 65536 is not supported.
@@ -594,6 +602,17 @@ chunk number above 0 are not counted, and a self-test issues no fetch request. A
 transfer shows in the count two ``clk`` cycles after its handshake. The register was added in
 release 1.2.
 
+REVISION tells a part whose wiring was changed by a metal-only change from the base
+part. Its low byte is the metal revision, 0 in release 1.4's base layout, and each
+metal-only change that alters function sets a new value. Bits [31:8] read as 0.
+
+ECO_CTRL holds eight bits for metal-only changes, which can take the state that they
+need from it. In the base layout the bits only read back as written. A write is
+accepted at any time, also while SEARCH_BUSY or BIST_BUSY is set. Like every
+configuration register, ECO_CTRL is cleared by the core reset and keeps its value
+through an APB reset alone. The meaning that a metal revision gives to a bit is stated
+in that revision's documents.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -606,7 +625,7 @@ ignored and a read of CTRL returns 0, both without error.
 
    * - access
      - outcome
-   * - any address not in the map (0x01C, 0x050 and above, ``paddr[1:0]`` not 0)
+   * - any address not in the map (0x01C, 0x058 and above, ``paddr[1:0]`` not 0)
      - ``pslverr``, read or write
    * - write to 0x010 to 0x03C while SEARCH_BUSY
      - ``pslverr``
@@ -807,7 +826,7 @@ Resets in operation
    * - ``rst_n`` alone
      - The core returns to idle. A search or self-test stops, and no end record is sent for a killed search. The records sent before the reset are a prefix of the search's records. The hit buffers are emptied and every register returns to its reset value, so the configuration must be written again. ``rail_req`` falls and the lanes are clamped and reset, and after the release the engine waits for ``rail_ack`` low before any power-up. The first fetch request after the release is a flush (see `Flush`_).
    * - ``presetn`` alone
-     - The APB side returns to idle and drops its request. A search or self-test goes on, and the configuration and BLOCKS_FETCHED are kept. A write in progress when ``presetn`` asserts may or may not take effect. After the release the APB side waits for the acknowledge to be low before it starts the next access.
+     - The APB side returns to idle and drops its request. A search or self-test goes on, and the configuration, BLOCKS_FETCHED and ECO_CTRL are kept. A write in progress when ``presetn`` asserts may or may not take effect. After the release the APB side waits for the acknowledge to be low before it starts the next access.
    * - both together
      - both of the above, and the flush counter is cleared
 

@@ -733,6 +733,9 @@ The blocks-fetched register (section Blocks fetched) entered release 1.2 as a fu
 ECO on release 1.1's routed database and joined the RTL in release 1.3. The load enables
 of release 1.3 (section Clock gating of the always-on units) are the other change, made
 for the always-on rail's idle power that the power table of release 1.1 showed.
+REVISION and ECO_CTRL (section Revision and ECO control) entered in release 1.4, so
+that a part changed in metal can be told from the base part and a metal-only change
+has state to draw on.
 
 Blocks fetched
 ==============
@@ -765,6 +768,30 @@ largest search of the bench (run ``many``) fetches 1,024 blocks and sets counter
 to 10, so the counter's step over all 23 bits is proven by k-induction (``make
 counter-proof``, which must refuse a counter whose bit 15 never sets). ``make
 counter-bench-bad`` requires the bench to refuse three faulty counters.
+
+Revision and ECO control
+========================
+
+Release 1.4 prepares the block for metal-only changes. Spare gates stand in the
+standard-cell rows of both supplies (section Spare cells), and two registers of the
+engine-side register block, both on ``clk``, serve the changes that use them
+(interface specification, section Registers).
+
+REVISION (0x050) reads the metal revision in bits [7:0]. Each bit comes from its own
+``metal_tie`` wrapper, ``u_regs.u_engine.g_revision[i].u_tie``, which holds a tie-high
+cell (``u_high``) and a tie-low cell (``u_low``) of which only the one that the
+parameter selects drives the bit. A metal-only change sets a bit by moving its net from
+one tie to the other, so the revision needs no logic and no new cell. The base layout
+reads 0.
+
+ECO_CTRL (0x054) is an eight-bit register with a write decode of its own, outside the
+configuration range that SEARCH_BUSY protects, so software can set it at any time. In the
+base layout its flops only feed the read multiplexer. A metal-only change that needs a
+mode bit or a chicken bit takes it from ECO_CTRL, through spare gates, because no spare
+flop is placed. A change that needs a new pipeline register, or state that ECO_CTRL
+cannot give, needs base layers. The register is cleared by the core reset and kept
+through an APB reset alone, like the other configuration registers, so a change built
+on it never needs a new reset path from ``presetn`` into the ``clk`` domain.
 
 Verification
 ============

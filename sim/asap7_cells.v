@@ -62,3 +62,23 @@ module INVx2_ASAP7_75t_L (
   assign Y = ~A;
 
 endmodule
+
+module TIEHIx1_ASAP7_75t_L (
+  H
+);
+
+  output H;
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  L
+);
+
+  output L;
+
+  assign L = 1'b0;
+
+endmodule
