@@ -68,6 +68,25 @@ buffer_unbuffered_ports BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $density
 write_db $layout_dir/3_1_global.odb
 
+# The placer puts the open tie of each REVISION bit anywhere, since it has no
+# load. It goes beside the connected one, so that a metal-only change that
+# sets the bit needs only a short wire.
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*g_revision.*\.u_tie)\.u_(high|low)$} [$inst getName] -> pair kind]} {
+    continue
+  }
+  set net [[$inst findITerm [expr {$kind eq "high" ? "H" : "L"}]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    continue
+  }
+  set partner [$block findInst ${pair}.u_[expr {$kind eq "high" ? "low" : "high"}]]
+  lassign [$partner getLocation] x y
+  $inst setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+  incr moved_ties
+}
+puts "place: $moved_ties open REVISION ties moved beside their partners"
+
 # electrical repair, with new buffers settled into their domain
 estimate_parasitics -placement
 repair_design
