@@ -85,7 +85,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault",
       "+test=abort",
-      "+test=many"
+      "+test=many",
+      "+test=banks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,8 @@ A second reading of the plan added D1 to D3, a review of the signed-off layout
 added L1 to L7, trials of a smaller lane on the released bench added W1 and W2, and
 the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3, and
 the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4, and the review of
-the always-on power revision (release 1.3) added Z1 to Z3 and z1 to z5.
+the always-on power revision (release 1.3) added Z1 to Z3 and z1 to z5. G1 and G2 are
+bench gaps that release 1.3 left open and release 1.4 closes.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +446,29 @@ the always-on power revision (release 1.3) added Z1 to Z3 and z1 to z5.
        the 17-word cases had never met them.
      - The fold's commit widens both arrays, and both stop when word 16 is missing.
      - four-state reset and isolation simulations of the baseline netlist
+   * - G1
+     - m
+     - No run had a probe read that exactly one bank prunes, so a probe unit whose AND
+       leaves out a bank passed every run (with bank 3 left out, all eleven runs that
+       preceded the banks run pass). Summaries made by the summary rule cannot show it,
+       because banks k and k+4 hash every trigram to bits in a fixed one-to-one relation
+       and so always prune together.
+     - Case banks, in whose two columns each bank alone prunes one block that holds hits
+       of the other literals, through summaries with the missing trigram's bit set in the
+       other seven banks. The generator checks with the model that each of these blocks
+       survives when its bank is left out and no other block does. ``make probe-bad``
+       requires the banks run to fetch a pruned block with each of eight probe units
+       that leave one bank out.
+     - banks; probe-bad in ``make check-held``
+   * - G2
+     - m
+     - A summary beat in the cycle of a probe read takes the banks and drops the read, so
+       its trigram prunes nothing and blocks that it would prune are fetched. No run
+       reached that cycle and nothing checked for it.
+     - The specification gives the reason no beat can meet a read (section Probe). A
+       checker bound into the probe unit fails any run in which one does, and ``make
+       held-bad`` requires it to refuse a copy that starts a load during a probe. The
+       banks run aborts at 33 points around the end of a summary load, at least five of
+       them while the banks are read, and starts the next search as soon as the end
+       record is taken.
+     - held-registers and held-bad in ``make check-held``; banks

@@ -918,6 +918,8 @@ Each case is a folder ``tests/cases/NAME/`` of files for ``$readmemh``.
      - column 0xA00 with 8 surviving blocks of 1024 bytes (blocks 3, 9, 17, 26, 33, 41, 50 and 62) for reset, power and abort tests
    * - ``many``
      - 16 columns of 64 short blocks that all survive, so that one search fetches 1,024 blocks and sets bits 9 and 10 of BLOCKS_FETCHED.
+   * - ``banks``
+     - columns 0xB00 and 0xB01 of short log lines with the literals ``errno=5``, ``retries=``, ``vol=tank`` and ``page_in`` (22 trigrams). Blocks 0, 7, 15, 23, 31, 39, 46, 54 and 63 hold every literal and survive. Blocks 4, 11, 19, 26, 34, 42, 50 and 58 hold every literal but ``errno=5``, and each is pruned by one bank alone, banks 0 to 7 in that order. The summary of each of these blocks has the bit of the trigram ``o=5`` set in the other seven banks, beyond what the summary rule sets, because the rule sets the same bits in banks k and k+4. The other blocks lack ``errno=5`` and are pruned by two banks or more.
 
 ``tests/cases/bist/signature.hex`` holds the fault-free signatures for ``LANES``
 = 3, 4 and 5 on lines 0, 1 and 2.

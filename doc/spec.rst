@@ -91,7 +91,22 @@ cycle, in the order literal 0 to 3 and position ascending. A literal of n bytes 
 trigrams, so a search has at most 24. Each trigram is hashed into one 8-bit address per
 bank. The eight 64-bit reads are ANDed and registered in the cycle in which the read
 data arrives, then ANDed into the survivor mask. A literal shorter than three bytes
-prunes nothing. The hash functions are given in the interface specification.
+prunes nothing. The hash functions are given in the interface specification. Note that
+the hashes of banks k and k+4 differ only by a rotation by four bits and their
+constants, so a summary made by the rule has the same bits set in both, and the eight
+partitions prune as four would.
+
+A summary beat writes the banks in its own cycle and takes the request that a probe
+read would have used, so a read in that cycle would be lost and its trigram would prune
+nothing. No beat can meet a read. A column load begins only while neither a load nor a
+probe is busy, and a probe stays busy until its last read has been ANDed into the
+survivor mask. The beats that ``din_stage`` passes to the probe unit are responses to
+the engine's own summary requests, which are issued only during a load, and any
+response that does not answer the oldest outstanding request is dropped. After ABORT or
+``rst_n`` the first request is a flush, and every beat is discarded until its echo, so
+no beat of a request issued before it reaches the banks. A checker bound into the probe
+unit (tb/tb_probe_registers.sv) fails any run in which a beat meets a read, and ``make
+held-bad`` requires it to refuse a copy of the RTL that starts a load during a probe.
 
 Fetch and lane assignment
 -------------------------
@@ -797,7 +812,7 @@ Verification
 ============
 
 The top-level testbench (tb/grep_engine_tb.sv) checks every hit record against the
-reference model (model/) on the cases in tests/cases/, in eleven runs.
+reference model (model/) on the cases in tests/cases/, in twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -809,28 +824,41 @@ reference model (model/) on the cases in tests/cases/, in eleven runs.
        ``lane_bytes_per_cycle`` and the peak window
    * - basic
      - pruning, overlapping literals across group boundaries, short last block, random
-       stalls, register rules
+       stalls, register rules, REVISION and ECO_CTRL read, written and written during a
+       search
    * - malformed
      - every error code, an empty block, blocks of exactly 128 and 256 bytes
    * - offsets
      - match offsets 1 to 48 and longer at every word alignment
    * - resets
      - each reset alone and both together in mid-traffic at the minimum length, swept
-       over a register access, an access in the first cycle after each, and the stale
-       flush case
+       over a register access, an access in the first cycle after each, the stale
+       flush case, and ECO_CTRL cleared by ``rst_n`` and kept through ``presetn``
    * - random_start
      - a search from a random start state
    * - power
      - a start in each phase of the rail handshake
    * - bist, bist_fault
-     - the fault-free signature, and a changed one with the SRAM model's fault hook
+     - the fault-free signature, and a changed one with the SRAM model's fault hook;
+       ECO_CTRL written during a self-test
    * - abort
      - abort at several points of a search, then a full search
    * - many
      - a search of 1,024 short blocks, with BLOCKS_FETCHED read every 300 cycles
+   * - banks
+     - two columns in which each bank alone prunes one block that holds hits, searched
+       with one-cycle and with random fetch latency; then ABORT at 33 points around the
+       end of the first column's summary load, at least five of them while the banks are
+       read, each followed by START as soon as the end record is taken
 
 Every run also checks BLOCKS_FETCHED against a count of first chunk transfers taken at
 the fetch port, and against the model's count after every uninterrupted search.
+
+Because banks k and k+4 agree on every summary made by the rule (section Probe), a
+probe unit whose AND leaves out one bank passes every run on such summaries. The banks
+case therefore sets, for each bank, the bit of the missing trigram in the other seven
+banks of one block's summary. ``make probe-bad`` requires the banks run to refuse eight
+copies of the probe unit, each of which leaves one bank out of the AND (tests/probe/).
 
 The project's own netlist checks (scripts/) run on the final netlist: a scan shift
 through every chain, a four-state reset check of the control outputs, the isolation

@@ -450,6 +450,80 @@ def many_case():
     return case
 
 
+# banks
+
+BANK_LITERALS = [b"errno=5", b"retries=", b"vol=tank", b"page_in"]
+BANK_PRUNED = (4, 11, 19, 26, 34, 42, 50, 58)
+BANK_SURVIVORS = (0, 7, 15, 23, 31, 39, 46, 54, 63)
+BANK_MISSING = b"o=5"
+
+
+def bank_line(rng, errno):
+    words = [filler(rng, rng.randrange(20, 60)).decode(), "errno=%d" % errno, "retries=%d" % rng.randrange(1, 9),
+             "vol=tank%d" % rng.randrange(4), "page_in"]
+    rng.shuffle(words)
+    return " ".join(words).replace("\n", " ") + "\n"
+
+
+def bank_block(rng, pruning):
+    # Banks k and k+4 hash every trigram to bits in a fixed one-to-one relation,
+    # so a summary made by the summary rule always prunes in both. The summary
+    # of this block therefore gets the bit of "o=5" set in every bank but the
+    # pruning one. It stays a superset of the rule's summary, as a summary
+    # store may hold.
+    bits = summary.trigram_hashes(BANK_MISSING)
+    while True:
+        data = "".join(bank_line(rng, rng.choice((0, 2, 4, 6, 11))) for _ in range(rng.randrange(2, 8))).encode()
+        partitions = summary.block_summary(data)
+        if not (partitions[pruning] >> bits[pruning]) & 1:
+            break
+    partitions = [p | ((bank != pruning) << bits[bank]) for bank, p in enumerate(partitions)]
+    assert summary.passing_banks(partitions, BANK_LITERALS) == [bank != pruning for bank in range(summary.BANKS)]
+    return data, partitions
+
+
+def bank_column(rng):
+    blocks = []
+    summaries = []
+    for index in range(BLOCKS):
+        if index in BANK_PRUNED:
+            data, partitions = bank_block(rng, BANK_PRUNED.index(index))
+        elif index in BANK_SURVIVORS:
+            data = "".join(bank_line(rng, rng.choice((5, 4))) for _ in range(rng.randrange(4, 12))).encode()
+            data += b"errno=5 retries=1 vol=tank0 page_in\n"
+            partitions = summary.block_summary(data)
+        else:
+            # without "errno=5" and pruned, so by banks k and k+4 together
+            while True:
+                data = "".join(bank_line(rng, 3) for _ in range(rng.randrange(1, 6))).encode()
+                partitions = summary.block_summary(data)
+                if not all(summary.passing_banks(partitions, BANK_LITERALS)):
+                    break
+        blocks.append(lz4.compress(data))
+        summaries.append(partitions)
+    return summaries, blocks
+
+
+def banks_case():
+    # two columns, so that the second column's load follows the first one's probe
+    rng = random.Random(6)
+    case = casefiles.Case(engine.Config(0x0B00, 2, BANK_LITERALS))
+    for _ in range(2):
+        case.add_column(*bank_column(rng))
+    return case
+
+
+def check_banks_case(case):
+    # each bank alone prunes its own block, which holds hits of the other literals
+    for summaries, blocks in zip(case.summaries, case.blocks):
+        banks = summary.column_banks(summaries)
+        mask = summary.probe(banks, BANK_LITERALS)
+        assert mask == sum(1 << b for b in BANK_SURVIVORS), hex(mask)
+        for bank, block in enumerate(BANK_PRUNED):
+            assert summary.probe(banks, BANK_LITERALS, left_out=bank) == mask | (1 << block), bank
+            assert engine.match_hits(lz4.decode(blocks[block])[0], BANK_LITERALS)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the test cases")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
@@ -472,6 +546,10 @@ def main():
     write(args.out, "small", small_case())
     records, masks = write(args.out, "many", many_case())
     assert all(m == (1 << BLOCKS) - 1 for m in masks)
+
+    banks = banks_case()
+    check_banks_case(banks)
+    write(args.out, "banks", banks)
 
     folder = os.path.join(args.out, "bist")
     os.makedirs(folder, exist_ok=True)

@@ -77,9 +77,17 @@ def literal_trigrams(literals):
     return trigrams
 
 
-def probe(banks, literals):
+def probe(banks, literals, left_out=None):
+    # left_out names a bank that the AND skips, as a faulty probe unit would
     mask = (1 << BLOCKS) - 1
     for trigram in literal_trigrams(literals):
         for bank in range(BANKS):
-            mask &= banks[bank][bank_hash(bank, trigram)]
+            if bank != left_out:
+                mask &= banks[bank][bank_hash(bank, trigram)]
     return mask
+
+
+def passing_banks(partitions, literals):
+    # the banks whose bits let one block through every trigram of the literals
+    trigrams = literal_trigrams(literals)
+    return [all((partitions[bank] >> bank_hash(bank, t)) & 1 for t in trigrams) for bank in range(BANKS)]

@@ -275,7 +275,7 @@ class CommittedCasesTest(unittest.TestCase):
     # committed files against the model and a fresh run of the generator
 
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    names = ("workload", "basic", "malformed", "offsets", "small")
+    names = ("workload", "basic", "malformed", "offsets", "small", "banks")
 
     def test_cases_consistent(self):
         for name in self.names:
@@ -302,6 +302,16 @@ class CommittedCasesTest(unittest.TestCase):
     def test_small_fetches_its_survivors(self):
         _, _, survivors, _ = casefiles.recompute(os.path.join(self.root, "small"))
         self.assertEqual(engine.blocks_fetched(survivors), len(make_cases.SMALL_SURVIVORS))
+
+    def test_each_bank_alone_prunes_a_block(self):
+        case = casefiles.read_case(os.path.join(self.root, "banks"))
+        literals = case["config"].literals
+        for beats in case["beats"]:
+            banks = summary.beats_to_banks(beats)
+            mask = summary.probe(banks, literals)
+            for bank, block in enumerate(make_cases.BANK_PRUNED):
+                self.assertFalse((mask >> block) & 1, (bank, block))
+                self.assertEqual(summary.probe(banks, literals, left_out=bank), mask | (1 << block), bank)
 
     def test_many_fetches_every_block(self):
         _, survivors, _ = make_cases.many_case().run()

@@ -1,12 +1,14 @@
-# Load and hold checks of the always-on registers with load enables. The
-# checkers bind into din_stage and the probe unit, and sign-off refuses a
-# bench that reaches inside the design, so they are added to the bench's file
-# list here rather than in design.json. They run on the RTL only.
+# Load and hold checks of the always-on registers with load enables, and the
+# check that no summary beat meets a probe read. The checkers bind into
+# din_stage and the probe unit, and sign-off refuses a bench that reaches
+# inside the design, so they are added to the bench's file list here rather
+# than in design.json. They run on the RTL only.
 HELD_DIR := $(BUILD)/held
 HELD_CHECKERS := tb/tb_held_registers.sv tb/tb_probe_registers.sv
 HELD_NOTES := held registers checked from here|probe registers: load and hold checks start
 HELD_BAD_PATCHES := $(sort $(wildcard tests/held/*.patch))
 HELD_BAD_RUN := basic
+HELD_BAD_OTHER_RUNS := load_during_probe:banks
 CLEAN_DIRS += $(HELD_DIR)
 
 # $(call held_sources,RTL FOLDER) lists the design, the cells and the bench with
@@ -36,30 +38,67 @@ held-registers: $(RTL_FILES) $(BENCH_FILES) $(HELD_CHECKERS) $(DESIGN)
 
 # The checkers must refuse copies of the RTL whose enables load in every
 # cycle, which no port shows: each slice of din_stage, lane_beat_bytes alone,
-# and each probe register. Each patch in tests/held/ goes on a copy of rtl/,
-# and the basic run must then stop on a checker.
+# and each probe register. They must also refuse a copy that starts a column
+# load during a probe and keeps the probe going, so that summary beats meet
+# its reads. Each patch in tests/held/ goes on a copy of rtl/, and the basic
+# run, or the run that HELD_BAD_OTHER_RUNS names for it, must then stop on a
+# checker. Only the banks run loads a next column with one-cycle responses
+# while a probe of many trigrams could still be reading.
 held-bad: $(RTL_FILES) $(BENCH_FILES) $(HELD_CHECKERS) $(HELD_BAD_PATCHES)
 	@test -n "$(HELD_BAD_PATCHES)" || { echo "$@: FAIL: cannot run, no patch in tests/held/"; exit 1; }
 	@for patch in $(HELD_BAD_PATCHES); do \
 	  name=$$(basename $$patch .patch); \
+	  run=$(HELD_BAD_RUN); \
+	  for other in $(HELD_BAD_OTHER_RUNS); do [ "$${other%%:*}" = "$$name" ] && run=$${other##*:}; done; \
 	  copy=$(HELD_DIR)/bad/$$name; \
-	  log=$$copy/test=$(HELD_BAD_RUN).log; \
+	  log=$$copy/test=$$run.log; \
 	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
 	  patch -p1 -s -d $$copy < $$patch || { echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
-	  $(call held_run,$$copy,+test=$(HELD_BAD_RUN),$$log); \
+	  $(call held_run,$$copy,+test=$$run,$$log); \
 	  first=$$(grep -m 1 "^BENCH FAIL" $$log); \
 	  if tail -1 $$log | grep -qx 'BENCH PASS' && [ -z "$$first" ]; then \
-	    echo "$@: FAIL: the $(HELD_BAD_RUN) run passed with $$patch"; exit 1; \
-	  elif echo "$$first" | grep -qE "^BENCH FAIL (held register|probe (trigram|read_and))"; then \
-	    echo "$@: the $(HELD_BAD_RUN) run refused $$patch, as it must:"; echo "  $$first"; \
+	    echo "$@: FAIL: the $$run run passed with $$patch"; exit 1; \
+	  elif echo "$$first" | grep -qE "^BENCH FAIL (held register|probe (trigram|read_and|read met a summary beat))"; then \
+	    echo "$@: the $$run run refused $$patch, as it must:"; echo "  $$first"; \
 	  else \
-	    echo "$@: FAIL: the $(HELD_BAD_RUN) run with $$patch failed for another reason, see $$log"; exit 1; \
+	    echo "$@: FAIL: the $$run run with $$patch failed for another reason, see $$log"; exit 1; \
 	  fi; \
 	done; \
 	echo "$@: all $(words $(HELD_BAD_PATCHES)) faulty copies refused"
 
+# The bench alone, as sign-off and its mutants run it, must refuse a probe
+# unit whose AND leaves out any one bank. Each patch in tests/probe/ goes on a
+# copy of rtl/, and the banks run must then fetch a block that the probe
+# prunes.
+PROBE_BAD_PATCHES := $(sort $(wildcard tests/probe/*.patch))
+PROBE_BAD_RUN := banks
+PROBE_BAD_DIR := $(BUILD)/probe-bad
+CLEAN_DIRS += $(PROBE_BAD_DIR)
+
+probe-bad: $(RTL_FILES) $(BENCH_FILES) $(PROBE_BAD_PATCHES)
+	@[ $(words $(PROBE_BAD_PATCHES)) -eq 8 ] || { echo "$@: FAIL: cannot run, tests/probe/ holds $(words $(PROBE_BAD_PATCHES)) patches, not one for each of the 8 banks"; exit 1; }
+	@for patch in $(PROBE_BAD_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(PROBE_BAD_DIR)/$$name; \
+	  log=$$copy/test=$(PROBE_BAD_RUN).log; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
+	  patch -p1 -s -d $$copy < $$patch || { echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
+	  $(call sim_bench,$(BENCH_TOP)) $(addprefix $$copy/,$(RTL_FILES)) sim/asap7_cells.v $(BENCH_FILES) \
+	    +test=$(PROBE_BAD_RUN) +period_ns=1 > $$log 2>&1; \
+	  first=$$(grep -m 1 "^BENCH FAIL" $$log); \
+	  if tail -1 $$log | grep -qx 'BENCH PASS' && [ -z "$$first" ]; then \
+	    echo "$@: FAIL: the $(PROBE_BAD_RUN) run passed with $$patch"; exit 1; \
+	  elif echo "$$first" | grep -qE "^BENCH FAIL chunk request for block [0-9]+ of column [0-9]+, which the probe prunes"; then \
+	    echo "$@: the $(PROBE_BAD_RUN) run refused $$patch, as it must:"; echo "  $$first"; \
+	  else \
+	    echo "$@: FAIL: the $(PROBE_BAD_RUN) run with $$patch failed for another reason, see $$log"; exit 1; \
+	  fi; \
+	done; \
+	echo "$@: all $(words $(PROBE_BAD_PATCHES)) faulty copies refused"
+
 check-held:
 	@$(MAKE) --no-print-directory held-registers
 	@$(MAKE) --no-print-directory held-bad
+	@$(MAKE) --no-print-directory probe-bad
 
-.PHONY: held-registers held-bad check-held
+.PHONY: held-registers held-bad probe-bad check-held

@@ -3,6 +3,8 @@
 module tb_probe_registers (
   input  logic         clk,
   input  logic         rst,
+  input  logic         sum_beat_valid,
+  input  logic         trigram_read,
   input  logic         walk_read,
   input  logic [23:0]  walk_trigram,
   input  logic [23:0]  trigram,
@@ -45,6 +47,11 @@ module tb_probe_registers (
         fail($sformatf("probe read_and changed from %h to %h with stage2_read low", read_and_previous, read_and));
     end
 
+    // A beat takes the banks' port in its cycle and would drop the read, so a
+    // column load must never overlap a probe.
+    if (checking && sum_beat_valid && trigram_read)
+      fail($sformatf("probe read met a summary beat, trigram %h", trigram));
+
     // load enables
     if (reset_seen && $isunknown(walk_read))
       fail("probe walk_read unknown after reset");
@@ -74,12 +81,14 @@ module tb_probe_registers (
 endmodule
 
 bind probe_unit tb_probe_registers u_probe_registers (
-  .clk          (clk),
-  .rst          (rst),
-  .walk_read    (walk_read),
-  .walk_trigram (walk_trigram),
-  .trigram      (trigram),
-  .stage2_read  (stage2_read),
-  .bank_rdata   (bank_rdata),
-  .read_and     (read_and)
+  .clk            (clk),
+  .rst            (rst),
+  .sum_beat_valid (sum_beat_valid),
+  .trigram_read   (trigram_read),
+  .walk_read      (walk_read),
+  .walk_trigram   (walk_trigram),
+  .trigram        (trigram),
+  .stage2_read    (stage2_read),
+  .bank_rdata     (bank_rdata),
+  .read_and       (read_and)
 );
