@@ -610,8 +610,36 @@ ECO_CTRL holds eight bits for metal-only changes, which can take the state that 
 need from it. In the base layout the bits only read back as written. A write is
 accepted at any time, also while SEARCH_BUSY or BIST_BUSY is set. Like every
 configuration register, ECO_CTRL is cleared by the core reset and keeps its value
-through an APB reset alone. The meaning that a metal revision gives to a bit is stated
-in that revision's documents.
+through an APB reset alone. A metal revision gives meaning to a bit as follows, and a
+bit without a meaning in the part's revision only reads back.
+
+.. list-table:: ECO_CTRL by metal revision
+   :header-rows: 1
+   :widths: 12 8 20 60
+
+   * - revision
+     - bit
+     - name
+     - meaning
+   * - 0
+     - [7:0]
+     -
+     - no effect
+   * - 1
+     - 0
+     - RAIL_HOLD
+     - while 1, no power-down starts, so VDD_LANE stays up between searches once it is up (see `Power`_)
+   * - 1
+     - [7:1]
+     -
+     - no effect
+
+RAIL_HOLD serves software that runs short searches back to back and would otherwise
+pay the rail's power-up on every START. A power-down that has already started when
+RAIL_HOLD is written to 1 completes, and the next START powers the rail up again. A 1
+written while the rail is off does nothing until the next START or BIST_START. Writing
+0 while no search or self-test is active lets the usual power-down begin. Software
+reads REVISION before it uses the bit.
 
 Access rules
 ~~~~~~~~~~~~
@@ -655,7 +683,8 @@ engine raises ``rail_req``, waits for ``rail_ack``, runs the lane clocks with th
 lanes held in reset for 16 cycles, releases the reset and two cycles later opens
 the clamps, and LANES_ON is then set. No block is decoded before LANES_ON.
 Power-down starts when no search or self-test is active, every lane is idle and
-the end record has been transferred. The engine stops the lane clocks, clamps
+the end record has been transferred, and in metal revision 1 only while RAIL_HOLD
+is 0. The engine stops the lane clocks, clamps
 the lane outputs, resets the lanes, drops ``rail_req`` and waits for ``rail_ack``
 to fall. After the core reset the engine holds ``rail_req`` low and waits for
 ``rail_ack`` to be low before any power-up.

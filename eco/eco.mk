@@ -70,11 +70,16 @@ check-base-def-bad: $(ECO_BUILD)/pnr/7_final.def
 	  echo "check-base-def refused the change's DEF, as it must:"; cat $(ECO_BUILD)/base-def-bad.log; \
 	else echo "check-base-def could not run, see $(ECO_BUILD)/base-def-bad.log"; exit 1; fi
 
-# sign-off's checks of the patched sources, as CI runs them
+# sign-off's checks of the patched sources, as CI runs them, and the patched
+# bench against faulty copies of the change
 check-eco-sources: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(ECO_BUILD)/signoff-ci
+	@$(MAKE) --no-print-directory eco-bench-bad
 
-.PHONY: check-base-def check-base-def-bad check-eco-sources
+check-eco-bench:
+	@$(MAKE) --no-print-directory eco-bench-bad
+
+.PHONY: check-base-def check-base-def-bad check-eco-sources check-eco-bench
 
 # any target of the change's world, once the base layout and the patched copy exist
 eco-%: $(FINAL_OUTPUTS) $(ECO_DESIGN) FORCE
