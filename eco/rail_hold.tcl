@@ -56,7 +56,7 @@ proc nearest_spare {kind supply x y} {
   set best ""
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name] || ![string match ${kind}_* [[$inst getMaster] getName]]} {
+    if {![string match spare_* $name] || ![string match ${kind}x* [[$inst getMaster] getName]]} {
       continue
     }
     if {[supply_of $inst] ne $supply || [[$inst findITerm Y] getNet] ne "NULL"} {
@@ -91,16 +91,30 @@ proc touch {net} {
   dict set ::touched_nets [$net getName] $net
 }
 
-# a spare's input leaves its cluster's tie for a net of the design
+# A spare's input leaves its cluster's tie for a net of the design. Spares
+# and their tie nets are dont-touch, which the database also applies to
+# edits, so the mark is lifted for the edit and set again.
 proc rewire_input {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  $inst setDoNotTouch 0
   if {$old ne "NULL"} {
     touch $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   $iterm connect $net
   touch $net
+  $inst setDoNotTouch 1
+}
+
+proc connect_output {inst pin net} {
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] connect $net
+  touch $net
+  $inst setDoNotTouch 1
 }
 
 proc middle {args} {
@@ -145,28 +159,37 @@ if {[info exists ::env(ECO_SPARE_SUPPLY)] && $::env(ECO_SPARE_SUPPLY) ne ""} {
 set gate [nearest_spare AND2 $gate_supply $target_x $target_y]
 require_supply_of $gate [list $idle $hold_bit $idle_driver]
 set gated_next [odb::dbNet_create $block rail_hold_idle_next]
-[$gate findITerm Y] connect $gated_next
+connect_output $gate Y $gated_next
 rewire_input $gate A $idle_next
 rewire_input $gate B $hold_n
 $idle_pin disconnect
 $idle_pin connect $gated_next
 touch $gated_next
 
-# metal revision 1: bit 0 moves from its tie-low to its tie-high
+# Metal revision 1: bit 0 moves from its tie-low to its tie-high, and the
+# tie-low takes the tie-high's open net, so each tie keeps a net.
 set low [instance "u_regs.u_engine.g_revision\[0\].u_tie.u_low"]
 set high [instance "u_regs.u_engine.g_revision\[0\].u_tie.u_high"]
 set revision_net [[$low findITerm L] getNet]
 set high_pin [$high findITerm H]
-set spare_high_net [$high_pin getNet]
-[$low findITerm L] disconnect
-if {$spare_high_net ne "NULL"} {
-  $high_pin disconnect
-  if {[llength [$spare_high_net getITerms]] == 0 && [llength [$spare_high_net getBTerms]] == 0} {
-    odb::dbNet_destroy $spare_high_net
-  }
+set open_net [$high_pin getNet]
+if {$open_net eq "NULL"} {
+  error "eco: FAIL: [$high getName] has no net of its own"
 }
+set objects [list $low $high $revision_net $open_net]
+set held [lmap object $objects {$object isDoNotTouch}]
+foreach object $objects {
+  $object setDoNotTouch 0
+}
+[$low findITerm L] disconnect
+$high_pin disconnect
 $high_pin connect $revision_net
+[$low findITerm L] connect $open_net
 touch $revision_net
+touch $open_net
+foreach object $objects flag $held {
+  $object setDoNotTouch $flag
+}
 puts "eco: REVISION bit 0 now driven by [$high getName]"
 
 # Hold: the ECO_CTRL bit may sit on a later clock leaf than all_idle. A hold
@@ -183,11 +206,9 @@ if {$hold_slack ne "" && $hold_slack < 10} {
   set buffer [nearest_spare BUF $gate_supply $gate_x $gate_y]
   require_supply_of $buffer [list $hold_bit $gate]
   set delayed [odb::dbNet_create $block rail_hold_delayed]
-  [$buffer findITerm Y] connect $delayed
+  connect_output $buffer Y $delayed
   rewire_input $buffer A $hold_n
-  [$gate findITerm B] disconnect
-  [$gate findITerm B] connect $delayed
-  touch $delayed
+  rewire_input $gate B $delayed
   puts "eco: hold slack $hold_slack ps, [$buffer getName] in series on the RAIL_HOLD input"
 }
 
