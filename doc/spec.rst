@@ -454,6 +454,128 @@ release 1.0.1's build, and fails on any difference or on a missing or unreadable
 ``make frozen-reference`` writes these copies into flow/frozen/, and refuses a final DEF
 whose checksum is not the release's (62893f23).
 
+Spare cells
+-----------
+
+Spare gates for metal-only changes stand in clusters on a regular grid over the
+standard-cell rows of each supply. Every input of a cluster is on the cluster's own
+tie-low cell, and every output is open. The cells are the LVT flavour at the kit's
+smallest sizes, which the dont-use list otherwise keeps out of synthesis and repair. A
+change that needs more drive takes the AND2 or the buffer.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area each (um2)
+   * - NAND2
+     - NAND2xp5_ASAP7_75t_L
+     - 2
+     - 0.058
+   * - NOR2
+     - NOR2xp33_ASAP7_75t_L
+     - 2
+     - 0.058
+   * - inverter
+     - INVx2_ASAP7_75t_L
+     - 2
+     - 0.058
+   * - AOI22
+     - AOI22xp5_ASAP7_75t_L
+     - 1
+     - 0.087
+   * - OAI22
+     - OAI22xp5_ASAP7_75t_L
+     - 1
+     - 0.087
+   * - AND2
+     - AND2x2_ASAP7_75t_L
+     - 1
+     - 0.087
+   * - buffer
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - 0.073
+   * - tie-low
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - 0.044
+
+A cluster is 11 cells of 0.729 um2 in 2.7 um of one row. It holds no flop. A tied-off
+flop would be an unclocked register that stays unknown in the four-state and isolation
+simulations and that the scan and unclocked-pin checks refuse, and a clocked one would
+change the scan chains and the clock tree. State for a later change therefore comes from
+the ECO_CTRL register at 0x054, and a change that needs a new flop, such as a new
+pipeline stage, needs new base layers.
+
+Every standard cell must have a cluster on its own supply within 25 um, measured as the
+straight-line distance between the centre of the cell and the centre of the cluster. A
+cluster at the centre of each cell of a grid of pitch p reaches the corners of that cell
+at p/√2, so the pitch may be at most 25√2 = 35.4 um, taken as 35 um. Each supply's area
+is divided into as many equal columns and rows as a pitch of 35 um needs, with a node at
+the centre of each cell of the grid.
+
+.. list-table:: Spare grid
+   :header-rows: 1
+
+   * - Area
+     - Box (um)
+     - Columns x rows
+     - Pitch (um)
+     - Clusters
+     - Reach at a cell's corner (um)
+   * - PD_LANE, on VDD_LANE
+     - x 2.16 to 229.72, y 62.37 to 183.60
+     - 7 x 4
+     - 32.51 x 30.31
+     - 28
+     - 22.2
+   * - VDD, south of PD_LANE
+     - x 2.16 to 276.48, y 2.16 to 62.37
+     - 8 x 2
+     - 34.29 x 30.11
+     - 16
+     - 22.8
+   * - VDD, east of PD_LANE
+     - x 229.72 to 276.48, y 62.37 to 183.60
+     - 2 x 4
+     - 23.38 x 30.31
+     - 8
+     - 19.1
+
+The 52 clusters add 37.9 um2 of cells, 0.08 point of utilization, and the 28 lane
+clusters add 20.4 um2 to PD_LANE, 0.09 point of its density. Each cluster is placed on
+the free row sites of its supply nearest to its node, clear of the macros' halos, the
+blockages and the pass-through fences, so a node that falls on a summary bank or a
+history SRAM moves to the macro's edge, into a bank channel or the spine. The rows
+between lane 2's history SRAM and PD_LANE's east edge are 1.1 um wide. No cluster fits
+there, and a cell there would stand about 30 um from the nearest lane cluster, so these
+rows are blocked for placement between their end caps.
+
+Cells are named spare_SUPPLY_COLUMN_ROW_KIND_N, for example spare_lane_4_1_nand2_0 or
+spare_vdd_0_3_and2_0, and the tie-low spare_SUPPLY_COLUMN_ROW_tielo drives the net
+spare_SUPPLY_COLUMN_ROW_low. SUPPLY is lane or vdd. Columns count from the west edge of
+their area, and rows from its south edge, except that the VDD rows count on from the
+south area into the east one (rows 0 and 1 south of PD_LANE, 2 to 5 east of it). The
+lane clusters belong to the group PD_LANE and to the lane domain of the power intent,
+and run from VDD_LANE. The VDD clusters along PD_LANE's boundary (row 1 of the south
+area and column 0 of the east area) offer their AND2 as a spare clamp, for a change
+whose net leaves the lane domain, and a change on an always-on net takes VDD spares
+only.
+
+The floorplan stage places the clusters after the macros and the well taps and before
+global placement (flow/spares.tcl). They are fixed and dont-touch with their tie nets,
+so timing repair, buffer removal, the clock tree builder and fill leave them as placed,
+and they count in utilization and in PD_LANE's density. The floorplan check, on the
+placed and the final layout, counts the clusters by supply and their cells by kind, and
+requires every spare to be fixed, in its own region and on its own supply, with every
+input on its cluster's tie-low, every other output open, and no pin on a scan chain. It
+measures the distance above for every standard cell and fails beyond 25 um. On the final
+layout the largest distance is 23.2 um on VDD_LANE, at a lane 1 cell beside its history
+SRAM, and 22.5 um on VDD, at a port buffer on the west edge.
+
 Clocks
 ======
 

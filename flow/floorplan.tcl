@@ -276,6 +276,9 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# spare gates, fixed before placement
+source $flow_dir/spares.tcl
+
 source $flow_dir/scan.tcl
 replace_scan_flops
 join_clock_gate_test_enables

@@ -55,7 +55,7 @@ FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v)
 ifndef LAYOUT_BY_ECO
 
 # floorplan
-$(LAYOUT_DIR)/1_floorplan.inputs: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan.tcl $(layout_common) FORCE
+$(LAYOUT_DIR)/1_floorplan.inputs: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/spares.tcl flow/scan.tcl $(layout_common) FORCE
 	$(call content_stamp,$(layout_version) die_height=$(DIE_HEIGHT))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
@@ -170,9 +170,9 @@ doc/grep_engine.png: $(LAYOUT_DIR)/grep_engine.png.inputs
 	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture_readme.log; exit 1; }
 	convert $(LAYOUT_DIR)/grep_engine_readme.png -resize 640x -colors 32 $@
 
-# Floorplan and scan targets, on the placed design unless CHECK_FLOORPLAN_DB
-# names another stage, and the same check on a copy with one fault for each of
-# five checks, which it must report.
+# Floorplan, scan and spare targets, on the placed design unless
+# CHECK_FLOORPLAN_DB names another stage, and the same check on a copy with
+# faults for eight of its checks, which it must report.
 CHECK_FLOORPLAN_DB ?= $(LAYOUT_DIR)/3_place.odb
 check_floorplan: $(CHECK_FLOORPLAN_DB) scripts/check_floorplan.tcl
 	CHECK_DB=$< $(PNR) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
@@ -182,12 +182,13 @@ check_floorplan_bad: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl tests
 	@CHECK_DB=$< CHECK_EDIT=tests/bad/floorplan_faults.tcl $(PNR) -threads $(PNR_THREADS) \
 	  -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_floorplan_bad.log 2>&1; \
 	status=$$?; missed=""; \
-	for name in banks keepouts pin_sides pass_through_pins scan_chains; do \
+	for name in banks keepouts pin_sides pass_through_pins scan_chains spare_clusters spare_ties spare_reach; do \
 	  grep -q "^check $$name: FAIL" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || missed="$$missed $$name"; \
 	done; \
 	if [ $$status -eq 0 ] || [ -n "$$missed" ]; then \
 	  echo "check_floorplan let faults through:$$missed"; exit 1; fi; \
-	echo "check_floorplan refused the faulty layout on all five checks"
+	echo "check_floorplan refused the faulty layout on all eight checks:"; \
+	grep "^check .*: FAIL" $(LAYOUT_DIR)/logs/check_floorplan_bad.log
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb

@@ -71,6 +71,10 @@ if {$stage_input ne "netlist"} {
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */DFFLQ* */DFFASRHQN*}]
 unset_dont_use [get_lib_cells */HB*]
 
+# The spare gates are dont-touch, and the global connection warns about each
+# of them at every stage; their supply pins are connected where they are placed.
+suppress_message ODB 383
+
 # domains
 set lane_pattern {^g_lane\\?\[([0-9]+)\\?\][./]u_lane[./]}
 set lane_gate_pattern {^g_lane\\?\[([0-9]+)\\?\][./]u_lane_cg[./]}

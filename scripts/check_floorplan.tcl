@@ -336,6 +336,7 @@ proc scan_loads {net} {
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    dict set ::chain_nets $net 1
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} {
         continue
@@ -388,6 +389,7 @@ proc clock_root {pin} {
 set lanes [llength $histories]
 set chains [expr {$lanes + 3}]
 set on_chain [dict create]
+set chain_nets [dict create]
 set chain_faults {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [port_net "scan_in\[$chain\]"]
@@ -484,6 +486,173 @@ foreach inst [$block getInsts] {
 }
 verdict scan_chains [expr {[llength $chain_faults] == 0 && [llength $off_chain] == 0}] \
   "[dict size $on_chain] flops on $chains chains, [llength $off_chain] flops left off [lrange $off_chain 0 2], [lrange $chain_faults 0 4]"
+
+# spare clusters: the count by supply and the cells of each by kind, fixed,
+# on their own supply and region, clear of blockages and fences
+set spare_clusters {lane 28 vdd 24}
+set spare_kinds {nand2 2 nor2 2 inv 2 aoi22 1 oai22 1 and2 1 buf 1 tielo 1}
+set spare_masters {nand2 NAND2 nor2 NOR2 inv INV aoi22 AOI22 oai22 OAI22 and2 AND2 buf BUF tielo TIELO}
+set spare_supplies {lane VDD_LANE vdd VDD}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(lane|vdd)_([0-9]+)_([0-9]+)_([a-z0-9]+?)(_[0-9]+)?$} [$inst getName] -> supply column row kind]} {
+    dict lappend clusters [list $supply $column $row] [list $kind $inst]
+  }
+}
+set keepout_boxes {}
+foreach blockage [$block getBlockages] {
+  lappend keepout_boxes [$blockage getBBox]
+}
+foreach fence [$block getRegions] {
+  if {[$fence getName] ne "PD_LANE"} {
+    lappend keepout_boxes {*}[$fence getBoundaries]
+  }
+}
+set cluster_faults {}
+set cluster_counts [dict create lane 0 vdd 0]
+set spare_cells 0
+set cluster_centres [dict create lane {} vdd {}]
+dict for {key members} $clusters {
+  lassign $key supply column row
+  set name spare_${supply}_${column}_$row
+  dict incr cluster_counts $supply
+  set kinds [dict create]
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach member $members {
+    lassign $member kind inst
+    incr spare_cells
+    dict incr kinds $kind
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    if {![dict exists $spare_masters $kind] || ![string match [dict get $spare_masters $kind]* [[$inst getMaster] getName]]} {
+      lappend cluster_faults "[$inst getName] is a [[$inst getMaster] getName]"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend cluster_faults "[$inst getName] is [$inst getPlacementStatus], not FIXED"
+    }
+    set power [$inst findITerm VDD]
+    set power_net [expr {[$power getNet] eq "NULL" ? "nothing" : [[$power getNet] getName]}]
+    if {$power_net ne [dict get $spare_supplies $supply]} {
+      lappend cluster_faults "[$inst getName] is on $power_net"
+    }
+    lassign [center $inst] x y
+    set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "PD_LANE"}]
+    if {$member != ($supply eq "lane") || [inside $region_box $x $y] != ($supply eq "lane")} {
+      lappend cluster_faults "[$inst getName] is [expr {$member ? "in" : "outside"}] group PD_LANE at ([um $x], [um $y])"
+    }
+    foreach keepout $keepout_boxes {
+      if {[$box xMin] < [$keepout xMax] && [$keepout xMin] < [$box xMax] && [$box yMin] < [$keepout yMax] && [$keepout yMin] < [$box yMax]} {
+        lappend cluster_faults "[$inst getName] is on a blockage or fence"
+      }
+    }
+  }
+  if {[lsort -stride 2 [dict get $kinds]] ne [lsort -stride 2 $spare_kinds]} {
+    lappend cluster_faults "$name holds {[lsort -stride 2 [dict get $kinds]]}"
+  }
+  dict lappend cluster_centres $supply [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $name]
+}
+set ok [expr {[llength $cluster_faults] == 0}]
+dict for {supply count} $spare_clusters {
+  if {[dict get $cluster_counts $supply] != $count} {
+    set ok 0
+  }
+}
+verdict spare_clusters $ok "[dict get $cluster_counts lane] clusters in PD_LANE on VDD_LANE (28 wanted), [dict get $cluster_counts vdd] on VDD (24 wanted), $spare_cells cells, [llength $cluster_faults] faults [lrange $cluster_faults 0 4]"
+
+# Every input of a cluster is on the net of its own tie-low, which drives
+# nothing else; every other output is open, and no pin is on a scan chain.
+set tie_faults {}
+dict for {key members} $clusters {
+  set low NULL
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "tielo"} {
+      set low [[$inst findITerm L] getNet]
+    }
+  }
+  set cluster_pins {}
+  foreach member $members {
+    lassign $member kind inst
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {[$pin isInputSignal]} {
+        lappend cluster_pins $pin
+        if {$low eq "NULL" || $net ne $low} {
+          lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] not on its cluster's tie-low"
+        }
+      } elseif {[$pin isOutputSignal] && $kind ne "tielo" && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] drives [[$load getInst] getName]"
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] drives a port"
+        }
+      }
+      if {$net ne "NULL" && [dict exists $chain_nets $net]} {
+        lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] is on a scan chain"
+      }
+    }
+  }
+  if {$low ne "NULL"} {
+    foreach load [$low getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $cluster_pins $load] < 0} {
+        lappend tie_faults "[$low getName] also drives [[$load getInst] getName]"
+      }
+    }
+  }
+}
+verdict spare_ties [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0}] \
+  "[llength $tie_faults] faults [lrange $tie_faults 0 4]"
+
+# reach: the straight-line distance from each standard cell's centre to the
+# centre of the nearest cluster on the cell's own supply, at most 25 um
+set reach_limit [expr {25.0 * $dbu}]
+set worst [dict create lane 0.0 vdd 0.0]
+set worst_cell [dict create lane "" vdd ""]
+set beyond 0
+set measured 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set power [$inst findITerm VDD]
+  if {$power eq "NULL" || [$power getNet] eq "NULL"} {
+    continue
+  }
+  set supply [expr {[[$power getNet] getName] eq "VDD_LANE" ? "lane" : "vdd"}]
+  lassign [center $inst] x y
+  set nearest inf
+  foreach centre [dict get $cluster_centres $supply] {
+    lassign $centre cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  incr measured
+  if {$nearest > $reach_limit} {
+    incr beyond
+  }
+  if {$nearest > [dict get $worst $supply]} {
+    dict set worst $supply $nearest
+    dict set worst_cell $supply "[$inst getName] at ([um $x], [um $y])"
+  }
+}
+set detail "$measured cells, $beyond beyond 25 um"
+foreach {supply net} $spare_supplies {
+  set distance [dict get $worst $supply]
+  append detail ", worst on $net [expr {$distance == inf ? "with no cluster" : "[um $distance] um"}] ([dict get $worst_cell $supply])"
+}
+verdict spare_reach [expr {$measured > 0 && $beyond == 0}] $detail
 
 # routing layers: the flow's settings, and no signal wire above M7
 set settings [read [open $flow_dir/setup.tcl]]

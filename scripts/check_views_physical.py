@@ -2,6 +2,7 @@
 import argparse
 import collections
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -274,6 +275,9 @@ def read_upf(path):
     if not found:
         raise CannotRun("%s does not define PD_LANE with -elements" % path)
     upf["lane_elements"] = found.group(1).split()
+    # leaf cells that join the domain by a name pattern (the lane's spare gates)
+    upf["lane_patterns"] = re.findall(
+        r"create_power_domain\s+PD_LANE\s+-update\s+-elements\s*\[find_objects\s+\.\s+-pattern\s+(\S+)", text)
     upf["supply_ports"] = re.findall(r"create_supply_port\s+(\S+)", text)
     supplies = dict(re.findall(r"set_domain_supply_net\s+(\S+)\s+-primary_power_net\s+(\S+)", text))
     if supplies.get("PD_LANE") != "VDD_LANE" or supplies.get("PD_TOP") != "VDD":
@@ -355,6 +359,8 @@ def check_supplies(args, verdicts):
             expected = "VDD_LANE"
             if any(instance.startswith(prefix) for prefix in prefixes):
                 kind = "PD_LANE group, %s under a lane" % sort
+            elif any(fnmatch.fnmatchcase(instance, pattern) for pattern in upf["lane_patterns"]):
+                kind = "PD_LANE group, %s by the UPF's name pattern" % sort
             elif "/" in instance or "." in instance:
                 kind = "PD_LANE group, %s named outside the lanes" % sort
             else:
@@ -419,7 +425,8 @@ def check_supplies(args, verdicts):
         verdicts.fault(name, "supply ports %s, the netlist has %s" % (" ".join(upf["supply_ports"]), " ".join(RAILS)))
     clamps = collections.Counter()
     for instance, (cell, connections) in sorted(instances.items()):
-        by_upf = any(instance.startswith(prefix) for prefix in prefixes)
+        by_upf = any(instance.startswith(prefix) for prefix in prefixes) \
+            or any(fnmatch.fnmatchcase(instance, pattern) for pattern in upf["lane_patterns"])
         member = instance in members
         named = "/" in instance or "." in instance
         if by_upf and not member:

@@ -27,6 +27,10 @@ create_power_domain PD_LANE -elements { \
 set_domain_supply_net PD_TOP -primary_power_net VDD -primary_ground_net VSS
 set_domain_supply_net PD_LANE -primary_power_net VDD_LANE -primary_ground_net VSS
 
+# spare gates placed in PD_LANE's rows
+create_power_domain PD_LANE -update \
+  -elements [find_objects . -pattern spare_lane_* -object_type inst -leaf_only]
+
 # The clamps are library gates instantiated in PD_TOP (g_lane[*]/u_clamp), so
 # the strategy names them rather than asking for new cells. lane_iso comes from
 # the always-on sequencer, already forced low by test_mode. Timing repair sizes

@@ -34,7 +34,7 @@ foreach inst [[$block findGroup PD_LANE] getInsts] {
 # keepouts: a lane gate placed in the bank row's west strip, and a tap in
 # PD_LANE put on VDD
 foreach inst [[$block findGroup PD_LANE] getInsts] {
-  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
     set core [$block getCoreArea]
     $inst setLocation [expr {[$core xMin] + 540}] [expr {[$core yMin] + 540}]
     break
@@ -50,3 +50,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# spare_clusters and spare_reach: the lane cluster in column 3, row 1 taken
+# out, and a VDD spare left movable
+[$block findNet spare_lane_3_1_low] setDoNotTouch 0
+foreach inst [$block getInsts] {
+  if {[string match spare_lane_3_1_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+[$block findInst spare_vdd_2_0_inv_1] setPlacementStatus PLACED
+
+# spare_ties: an input of a VDD spare taken off its tie-low
+set spare [$block findInst spare_vdd_4_1_nand2_0]
+$spare setDoNotTouch 0
+[$block findNet spare_vdd_4_1_low] setDoNotTouch 0
+[$spare findITerm B] disconnect
