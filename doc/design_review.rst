@@ -11,7 +11,8 @@ added L1 to L7, trials of a smaller lane on the released bench added W1 and W2, 
 the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3, and
 the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4, and the review of
 the always-on power revision (release 1.3) added Z1 to Z3 and z1 to z5. G1 and G2 are
-bench gaps that release 1.3 left open and release 1.4 closes.
+bench gaps that release 1.3 left open and release 1.4 closes, and the review of the
+design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +473,69 @@ bench gaps that release 1.3 left open and release 1.4 closes.
        them while the banks are read, and starts the next search as soon as the end
        record is taken.
      - held-registers and held-bad in ``make check-held``; banks
+   * - AA1
+     - S
+     - Spare clusters with tied-off flops would be plain flops off every chain, which
+       the floorplan check's scan verdict and the placed check's unclocked-pin check
+       refuse. An always-on spare flop stays unknown through the isolation simulation,
+       a spare made before the scan swap loses its place, and a dont-touch flop stops
+       the tree builder.
+     - Clusters hold gates only. State for a later change comes from ECO_CTRL, and a
+       change that needs a new pipeline flop needs base layers (specification, sections
+       Spare cells and Revision and ECO control).
+     - floorplan checks (spare_clusters, spare_ties, scan) and isolation simulation of
+       the base's final netlist
+   * - AA2
+     - S
+     - Incremental detailed routing moves neighbouring wires and may stop on nets that
+       the change never touched, so a ceiling of about ten rerouted nets, guessed
+       beforehand, could fail the change's own goal, and clock wires could move on a
+       block with single-digit hold slack at FF.
+     - The ceiling comes from a dry run of the ECO script and is recorded with the nets
+       that moved. The dry run rerouted five nets, all rewired by the script, and no
+       clock net, so the ceiling is the six nets that the script rewires.
+     - the change's frozen check and goals; sign-off hold at FF of the change
+   * - AA3
+     - S
+     - Asking each reset alone to clear RAIL_HOLD contradicts the interface, which keeps
+       every configuration register through an APB reset alone, and would need a new
+       reset path from ``presetn`` into the ``clk`` domain.
+     - The core reset alone and both resets together clear ECO_CTRL, and an APB reset
+       alone keeps it, in the base bench and in the change's bench patch.
+     - resets and bist runs of the base bench; power run of the patched bench;
+       ``make eco-bench-bad`` (a copy cleared by ``presetn`` is refused)
+   * - aa1
+     - m
+     - The released bench expected ``pslverr`` at 0x050, which REVISION now holds.
+     - The unknown-address cases move to 0x058, and the bench gains read, write,
+       read-only and reset cases for REVISION and ECO_CTRL.
+     - basic, resets and bist runs
+   * - aa2
+     - m
+     - A reach of 25 um needs a pitch of at most 35 um in each region, which gives about
+       52 clusters rather than 36 to 45.
+     - 52 clusters: 28 in PD_LANE, 16 in the south VDD band and 8 in the east part
+       (specification, section Spare cells).
+     - spare_clusters and spare_reach of the floorplan check
+   * - aa3
+     - m
+     - The room to 53% was read from the standard cells without the well taps that the
+       utilization counts, about 250 um2 instead of about 400.
+     - Estimate corrected.
+     - utilization check of the base
+   * - aa4
+     - m
+     - A stronger or nearer spare mends setup only. A hold miss on the new path from
+       ECO_CTRL bit 0 to ``all_idle`` needs a delay in series.
+     - The ECO script takes a spare buffer in series on that input when its hold slack
+       at FF before routing is under 10 ps.
+     - the ECO script's hold report; sign-off hold at FF of the change
+   * - aa5
+     - m
+     - ``all_idle`` is fed from lane status through the clamps, so the nearest AND2 to
+       its cone can be a VDD_LANE spare, which would repeat the isolation fault of
+       release 1.3's baseline.
+     - Spares are chosen by query on the supply of their power pin, and the script
+       refuses a spare whose supply differs from that of any cell it joins.
+     - ``make eco-check-supply-bad``; isolation simulation of the change's final
+       netlist

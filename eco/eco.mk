@@ -53,7 +53,7 @@ else
 
 # The change starts from release 1.4's final layout, which the sources must
 # rebuild exactly.
-ECO_BASE_MD5 := unset
+ECO_BASE_MD5 := d497800e0984ae844d428590d021f188
 BASE_DEF ?= $(FINAL_DEF)
 
 check-base-def:
@@ -79,7 +79,11 @@ check-eco-sources: $(ECO_DESIGN)
 check-eco-bench:
 	@$(MAKE) --no-print-directory eco-bench-bad
 
-.PHONY: check-base-def check-base-def-bad check-eco-sources check-eco-bench
+# the nets whose wiring the change altered, for its record
+eco-rerouted-nets: $(FINAL_DEF) $(ECO_BUILD)/pnr/7_final.def eco/rerouted_nets.py
+	python3 eco/rerouted_nets.py $(FINAL_DEF) $(ECO_BUILD)/pnr/7_final.def
+
+.PHONY: check-base-def check-base-def-bad check-eco-sources check-eco-bench eco-rerouted-nets
 
 # any target of the change's world, once the base layout and the patched copy exist
 eco-%: $(FINAL_OUTPUTS) $(ECO_DESIGN) FORCE

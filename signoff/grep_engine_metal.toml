@@ -73,8 +73,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the test enables of inferred clock gates are connected after synthesis"
 
-# the change's own bounds: no cell added, removed, resized or moved, and the
-# nets rerouted bounded by the script's dry run (runs/eco-rail-hold.rst)
+# The change's own bounds: no cell added, removed, resized or moved. The ECO
+# script rewires six nets, and its dry run rerouted five of them (the sixth,
+# the open net that REVISION bit 0's tie-low takes, has one pin) and no
+# other; the ceiling is the six that it rewires (runs/eco-rail-hold.rst).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -93,4 +95,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 6
