@@ -185,6 +185,8 @@ check_floorplan_bad: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl tests
 	for name in banks keepouts pin_sides pass_through_pins scan_chains spare_clusters spare_ties spare_reach; do \
 	  grep -q "^check $$name: FAIL" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || missed="$$missed $$name"; \
 	done; \
+	grep -q "^check spare_ties: FAIL .* is in use but not driven by the design" $(LAYOUT_DIR)/logs/check_floorplan_bad.log \
+	  || missed="$$missed spare_ties(spare in use)"; \
 	if [ $$status -eq 0 ] || [ -n "$$missed" ]; then \
 	  echo "check_floorplan let faults through:$$missed"; exit 1; fi; \
 	echo "check_floorplan refused the faulty layout on all eight checks:"; \

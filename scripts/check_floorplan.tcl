@@ -565,9 +565,27 @@ dict for {supply count} $spare_clusters {
 }
 verdict spare_clusters $ok "[dict get $cluster_counts lane] clusters in PD_LANE on VDD_LANE (28 wanted), [dict get $cluster_counts vdd] on VDD (24 wanted), $spare_cells cells, [llength $cluster_faults] faults [lrange $cluster_faults 0 4]"
 
-# Every input of a cluster is on the net of its own tie-low, which drives
-# nothing else; every other output is open, and no pin is on a scan chain.
+# Every input of a free spare is on the net of its own cluster's tie-low,
+# which drives nothing else; its output is open, and no pin is on a scan
+# chain. A spare that a metal change has taken drives a load, and then none
+# of its inputs may stay on the tie. Its inputs may read a net that also
+# carries a chain link, such as a flop's QN, but its output joins no chain.
+proc spare_in_use {inst} {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set tie_faults {}
+set spares_in_use {}
 dict for {key members} $clusters {
   set low NULL
   foreach member $members {
@@ -579,14 +597,22 @@ dict for {key members} $clusters {
   set cluster_pins {}
   foreach member $members {
     lassign $member kind inst
+    set in_use [expr {$kind ne "tielo" && [spare_in_use $inst]}]
+    if {$in_use} {
+      lappend spares_in_use [$inst getName]
+    }
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
-      if {[$pin isInputSignal]} {
+      if {[$pin isInputSignal] && $in_use} {
+        if {$net eq "NULL" || $net eq $low} {
+          lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] is in use but not driven by the design"
+        }
+      } elseif {[$pin isInputSignal]} {
         lappend cluster_pins $pin
         if {$low eq "NULL" || $net ne $low} {
           lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] not on its cluster's tie-low"
         }
-      } elseif {[$pin isOutputSignal] && $kind ne "tielo" && $net ne "NULL"} {
+      } elseif {[$pin isOutputSignal] && $kind ne "tielo" && $net ne "NULL" && !$in_use} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal]} {
             lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] drives [[$load getInst] getName]"
@@ -596,7 +622,7 @@ dict for {key members} $clusters {
           lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] drives a port"
         }
       }
-      if {$net ne "NULL" && [dict exists $chain_nets $net]} {
+      if {$net ne "NULL" && [dict exists $chain_nets $net] && !($in_use && [$pin isInputSignal])} {
         lappend tie_faults "[$inst getName]/[[$pin getMTerm] getName] is on a scan chain"
       }
     }
@@ -610,7 +636,7 @@ dict for {key members} $clusters {
   }
 }
 verdict spare_ties [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0}] \
-  "[llength $tie_faults] faults [lrange $tie_faults 0 4]"
+  "[llength $tie_faults] faults [lrange $tie_faults 0 4], [llength $spares_in_use] spares in use [lrange $spares_in_use 0 4]"
 
 # reach: the straight-line distance from each standard cell's centre to the
 # centre of the nearest cluster on the cell's own supply, at most 25 um

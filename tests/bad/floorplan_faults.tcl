@@ -67,3 +67,15 @@ set spare [$block findInst spare_vdd_4_1_nand2_0]
 $spare setDoNotTouch 0
 [$block findNet spare_vdd_4_1_low] setDoNotTouch 0
 [$spare findITerm B] disconnect
+
+# spare_ties: a VDD inverter put to use with its input still on the tie-low
+set used [$block findInst spare_vdd_5_1_inv_0]
+set load [$block findInst spare_vdd_5_1_nand2_0]
+foreach inst [list $used $load] {
+  $inst setDoNotTouch 0
+}
+[$block findNet spare_vdd_5_1_low] setDoNotTouch 0
+set used_net [odb::dbNet_create $block spare_fault_used]
+[$used findITerm Y] connect $used_net
+[$load findITerm A] disconnect
+[$load findITerm A] connect $used_net
