@@ -13,6 +13,9 @@ GROUND_PINS = {"VSS"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|DECAP)_ASAP7_75t_(L|R|SL)$")
 TAP_CELL = re.compile(r"^TAPCELL_ASAP7_75t_(L|R|SL)$")
 CLAMP_NAME = re.compile(r"^g_lane\[\d+\]\.u_clamp\.")
+# the isolation gates themselves; the wrapper's enable inverter is always-on
+# like them but is no isolation cell
+CLAMP_GATE_NAME = re.compile(r"^g_lane\[\d+\]\.u_clamp\.g_bit\[\d+\]\.u_(and|or)$")
 
 
 class CannotRun(Exception):
@@ -435,7 +438,8 @@ def check_supplies(args, verdicts):
             verdicts.fault(name, "%s (%s) is on VDD_LANE in the layout, but the UPF puts it in PD_TOP" % (instance, cell),
                            "top " + instance.split("/")[0].split(".u_")[0])
         if CLAMP_NAME.match(instance):
-            clamps[cell] += 1
+            if CLAMP_GATE_NAME.match(instance):
+                clamps[cell] += 1
             if connections.get("VDD") != upf["isolation_power"]:
                 verdicts.fault(name, "clamp %s is on %s, the UPF isolates on %s" % (
                     instance, connections.get("VDD"), upf["isolation_power"]), "clamp power")
