@@ -435,7 +435,7 @@ endef
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
 SIGNOFF_LAYOUT_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical frozen-floorplan
 SIGNOFF_CHECKS := $(SIGNOFF_LAYOUT_CHECKS) power lane-trials workload-record directed backlog counter held base-def-bad \
-  eco-bench
+  eco-bench views-physical-bad
 SIGNOFF_ECO_CHECKS := $(SIGNOFF_LAYOUT_CHECKS) supply-bad
 SIGNOFF_JOBS ?= 3
 

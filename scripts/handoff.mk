@@ -82,7 +82,7 @@ check-views-physical:
 	exit 1
 
 # Each check once on a bad input from tests/bad, made from the good view by a
-# patch where the view is large. A case passes when the check fails on its own
+# patch or a script where the view is large. A case passes when the check fails on its own
 # verdict and reports every fault that the input's "expect:" lines name.
 PHYSICAL_BAD_DIR = $(CHECK_DIR)/views-physical-bad
 
@@ -101,11 +101,14 @@ patch_view = patch -s -r - -o - $(1) $(2) > $(3) || { echo "views-physical-bad: 
 check-views-physical-bad:
 	@mkdir -p $(PHYSICAL_BAD_DIR)
 	@$(call patch_view,$(PHYSICAL_LEF),tests/bad/lef_faults.patch,$(PHYSICAL_BAD_DIR)/$(TOP).lef)
-	@$(call patch_view,$(PHYSICAL_PG_NETLIST),tests/bad/pg_netlist_faults.patch,$(PHYSICAL_BAD_DIR)/7_final_pg.v)
+	@awk -f tests/bad/pg_netlist_faults.awk $(PHYSICAL_PG_NETLIST) > $(PHYSICAL_BAD_DIR)/7_final_pg.v \
+	  || { echo "views-physical-bad: FAIL: tests/bad/pg_netlist_faults.awk stopped on $(PHYSICAL_PG_NETLIST)"; exit 1; }
+	@test $$(cmp -l $(PHYSICAL_PG_NETLIST) $(PHYSICAL_BAD_DIR)/7_final_pg.v 2> /dev/null | wc -l) -gt 0 \
+	  || { echo "views-physical-bad: FAIL: tests/bad/pg_netlist_faults.awk changed nothing"; exit 1; }
 	@$(call patch_view,$(PHYSICAL_UPF),tests/bad/upf_faults.patch,$(PHYSICAL_BAD_DIR)/$(TOP).upf)
 	@$(call patch_view,$(PHYSICAL_PIN_MAP),tests/bad/pin_map_faults.patch,$(PHYSICAL_BAD_DIR)/pin_map.csv)
 	@$(call expect_physical_faults,lef-gds,$(call physical_lef_gds,$(PHYSICAL_BAD_DIR)/$(TOP).lef),tests/bad/lef_faults.patch)
-	@$(call expect_physical_faults,supplies,$(call physical_supplies,$(PHYSICAL_BAD_DIR)/7_final_pg.v,$(PHYSICAL_UPF)),tests/bad/pg_netlist_faults.patch)
+	@$(call expect_physical_faults,supplies,$(call physical_supplies,$(PHYSICAL_BAD_DIR)/7_final_pg.v,$(PHYSICAL_UPF)),tests/bad/pg_netlist_faults.awk)
 	@$(call expect_physical_faults,upf,$(call physical_supplies,$(PHYSICAL_PG_NETLIST),$(PHYSICAL_BAD_DIR)/$(TOP).upf),tests/bad/upf_faults.patch)
 	@$(call expect_physical_faults,pin-map,$(call physical_maps,$(PHYSICAL_BAD_DIR)/pin_map.csv,$(PHYSICAL_BUMP_MAP)),tests/bad/pin_map_faults.patch)
 	@$(call expect_physical_faults,bump-map,$(call physical_maps,$(PHYSICAL_PIN_MAP),tests/bad/bump_map.csv),tests/bad/bump_map.csv)
