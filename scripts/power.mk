@@ -114,12 +114,13 @@ power_replay = $(MAKE) --no-print-directory -j 3 power-modes POWER_DIR=$(POWER_R
   'sim_activity=sh tests/power/replay_run.sh $$(2)'
 
 power-modes-bad: $(POWER_DIR)/power_table.rst tests/power/drop_design_section.awk tests/power/raise_instance.awk \
-  tests/power/replay_run.sh
+  tests/power/spare_switching.awk tests/power/replay_run.sh
 	@rm -rf $(POWER_BAD)
-	@for fault in drop_design_section raise_instance; do \
+	@for fault in drop_design_section raise_instance spare_switching; do \
 	  case $$fault in \
 	    drop_design_section) reason="tt.peak.rpt: no 'design' section" ;; \
 	    raise_instance) reason="tt.peak.rpt: total power of the instances adds to" ;; \
+	    spare_switching) reason="tt.peak.rpt: spare .* draws" ;; \
 	  esac; \
 	  mkdir -p $(POWER_BAD)/$$fault && cp $(POWER_REPORTS) $(POWER_BAD)/$$fault/ \
 	    || { echo "power-modes-bad: FAIL: cannot copy the reports of $(POWER_DIR)/reports"; exit 1; }; \
@@ -145,7 +146,7 @@ power-modes-bad: $(POWER_DIR)/power_table.rst tests/power/drop_design_section.aw
 	  echo "power-modes-bad: FAIL: the parallel stages passed a failed peak run"; exit 1; \
 	elif tail -n 1 $$log | grep -q "^power: FAIL: the workload run for peak ended with exit 1, "; then \
 	  echo "the parallel stages named the failed peak run last, as they must:"; tail -n 1 $$log | sed 's/^/  /'; \
-	  echo "power-modes-bad: all three faulty inputs refused"; \
+	  echo "power-modes-bad: all four faulty inputs refused"; \
 	else \
 	  echo "power-modes-bad: FAIL: the parallel stages did not name the failed peak run last, see $$log"; exit 1; \
 	fi

@@ -404,6 +404,24 @@ def command_table(args):
     saved = {corner: rail_power(reports[(corner, "idle")], "idle")["VDD_LANE"][2]
              for corner in args.corners}
 
+    # Spare cells have their inputs tied and their outputs open, so they may
+    # draw leakage and nothing else, in every case.
+    spares = sorted(name for name in names if name.startswith("spare_"))
+    if not spares:
+        fail("no spare cell (spare_*) in the reports")
+    spare_leakage = {}
+    for corner in args.corners:
+        for case in CASES:
+            for name in spares:
+                values = reports[(corner, case)]["instances"][name]
+                if values[0] != 0.0 or values[1] != 0.0:
+                    fail(f"{reports[(corner, case)]['path']}: spare {name} draws {values[0]:.3e} W internal "
+                         f"and {values[1]:.3e} W switching power")
+        for rail in RAILS:
+            spare_leakage[(corner, rail)] = math.fsum(
+                reports[(corner, "idle")]["instances"][name][2] for name in spares if rail_of(name, rails) == rail)
+    spare_count = {rail: sum(1 for name in spares if rail_of(name, rails) == rail) for rail in RAILS}
+
     header = ["Case", "Rail", f"Internal ({main})", f"Switching ({main})"]
     header += [f"Leakage ({CORNER_LABELS[corner]})" for corner in args.corners]
     header += [f"Total ({main})", f"Of which SRAMs ({main})"]
@@ -422,6 +440,10 @@ def command_table(args):
             out.write(f"- window {case} {start:.3f} {end:.3f} ns\n")
         out.write("- leakage saved by switching VDD_LANE off: "
                   + ", ".join(f"{milliwatt(saved[corner])} mW at {corner}" for corner in args.corners) + "\n")
+        out.write("- spare cells, leakage only: " + "; ".join(
+            f"{spare_count[rail]} cells on {rail}, " + ", ".join(
+                f"{spare_leakage[(corner, rail)] * 1e6:.2f} uW at {corner}" for corner in args.corners)
+            for rail in RAILS if spare_count[rail]) + "\n")
         out.write(f"- peak at {main} with {flat * 1e3:.2f} mW flat SRAM adder: {cross * 1e3:.2f} mW, "
                   f"sign-off {args.signoff_peak_mw:.1f} mW, difference {difference * 100:+.1f}%\n")
     os.replace(temporary, args.output)
