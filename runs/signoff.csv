@@ -15,3 +15,19 @@ grep_engine,setup_slack_ns,0.020853
 grep_engine,synth_cells,75359
 grep_engine,timed_endpoints,134383
 grep_engine,wire_length_um,906519
+grep_engine_metal,bench_lane_bytes_per_cycle,6.329
+grep_engine_metal,bench_peak_end_ns,10126
+grep_engine_metal,bench_peak_start_ns,5587
+grep_engine_metal,cell_area_um2,15982.1
+grep_engine_metal,core_area_um2,49772.6
+grep_engine_metal,die_area_um2,51760.2
+grep_engine_metal,excepted_endpoints,50650
+grep_engine_metal,exceptions,15
+grep_engine_metal,hold_slack_ns,0.000687
+grep_engine_metal,max_delays_ns,11
+grep_engine_metal,period_ns,1
+grep_engine_metal,power_mw,45.4592
+grep_engine_metal,setup_slack_ns,0.020853
+grep_engine_metal,synth_cells,75267
+grep_engine_metal,timed_endpoints,134383
+grep_engine_metal,wire_length_um,906637
