@@ -12,10 +12,69 @@ and protocols are specified in the interface specification (doc/interface.rst), 
 architecture in the engine specification (doc/spec.rst).
 
 These notes describe release 1.1, which revises the lane's copy engine for a higher lane
-rate, and the sections Release 1.3 and Release 1.2 give what changed since. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
+rate, and the sections Release 1.4, Release 1.3 and Release 1.2 give what changed since. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
 positions, and the rest of the layout is new (final DEF checksum ed99f1dc). Unless a row
 names another source, the figures below come from the release 1.1 run, ``make signoff``
 on a clean checkout of commit ecc453d (runs/release-1.1.rst).
+
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the block on the frozen floorplan, the base, and the
+RAIL_HOLD metal change made on it, metal revision 1. The outline, PD_LANE, every pin,
+every bump, the ports, the port budgets and the UPF's domains and isolation are
+unchanged; the UPF adds the lane-side spare gates to PD_LANE by name. The hand-off views
+are those of the metal change, written by ``make eco-views`` from the change's database
+into build/eco/handoff/. The base's views, from ``make views``, are the same but for the
+rewired nets.
+
+For later metal-only changes the base holds 52 clusters of spare gates, 24 on VDD and
+28 in PD_LANE on VDD_LANE, each with two NAND2, two NOR2, two inverters, an AOI22, an
+OAI22, an AND2 and a buffer on its own tie-low, named ``spare_vdd_*`` and
+``spare_lane_*`` (engine specification, section Spare cells). They are part of the
+netlists, the LEF's obstructions and the power figures (leakage only, under 0.4 uW at
+tt). REVISION (0x050) reads the metal revision, 1 in this release, and ECO_CTRL (0x054)
+holds eight bits for changes, of which bit 0 is RAIL_HOLD (interface specification,
+section Registers). With RAIL_HOLD set, VDD_LANE stays up between searches, and the
+power manager sees no ``rail_req`` fall until software clears the bit or the core is
+reset.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - worst setup slack at SS, func / lanes_off
+     - +14.8 / +47.2 ps
+     - +20.9 / +57.5 ps
+   * - worst hold slack at FF, func / lanes_off
+     - +7.9 / +7.9 ps
+     - +0.7 / +2.6 ps
+   * - port skew of ``clk`` at SS
+     - 19.2 ps
+     - 26.9 ps
+   * - power over the peak window (sign-off)
+     - 46.90 mW
+     - 45.46 mW
+   * - VDD with the lanes off, tt (power table)
+     - 7.83 mW
+     - 7.78 mW
+   * - VDD_LANE at idle with the rail up, tt
+     - 0.57 mW
+     - 0.51 mW
+   * - utilization
+     - 52.18%
+     - 52.33%
+   * - scan chains 3 and 4 (``scan_in[3]``, ``scan_in[4]``)
+     - 2,329 and 2,330 flops
+     - 2,334 and 2,334 flops
+
+The worst hold path of +0.7 ps runs from ``scan_in[4]`` to the first flop of its chain
+under the hand-off SDC's input budget, so a top that drives ``scan_in[4]`` with less
+input delay than that budget must check it. The power table of section Power for the
+power manager is release 1.3's; release 1.4's base table is in runs/release-1.4.rst,
+within 0.14 mW of it on every VDD case and 1.4 mW lower at VDD_LANE's peak.
 
 Release 1.3
 ===========
