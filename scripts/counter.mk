@@ -42,7 +42,7 @@ COUNTER_CHECKER := tests/counter/blocks_fetched_step.sv
 COUNTER_SBY := tests/counter/blocks_fetched_step.sby
 COUNTER_DEPTH ?= 6
 COUNTER_TIMEOUT ?= 120
-COUNTER_INPUTS := rtl/engine_regs.sv rtl/cells/sync_2ff.sv $(COUNTER_CHECKER) $(COUNTER_SBY)
+COUNTER_INPUTS := rtl/engine_regs.sv rtl/cells/sync_2ff.sv rtl/cells/metal_tie.sv sim/asap7_cells.v $(COUNTER_CHECKER) $(COUNTER_SBY)
 
 # $(call counter_run,COPY,WORK) runs the proof on COPY/rtl in WORK and leaves
 # result, seconds, induction, failed (base case assertions) and reason
@@ -50,13 +50,14 @@ define counter_run
 for tool in $(FORMAL_TOOLS); do \
   command -v $$tool > /dev/null || { echo "$@: FAIL: cannot run, $$tool not found"; exit 1; }; \
 done; \
-for file in $(1)/rtl/engine_regs.sv $(1)/rtl/cells/sync_2ff.sv; do \
+for file in $(1)/rtl/engine_regs.sv $(1)/rtl/cells/sync_2ff.sv $(1)/rtl/cells/metal_tie.sv sim/asap7_cells.v; do \
   test -f $$file || { echo "$@: FAIL: cannot run, no $$file"; exit 1; }; \
 done; \
 work=$(abspath $(2)); \
 rm -rf $$work && mkdir -p $$work; \
 sed -e 's|@DEPTH@|$(COUNTER_DEPTH)|' -e 's|@TIMEOUT@|$(COUNTER_TIMEOUT)|' \
   -e 's|@SOURCE@|$(abspath $(1))/rtl/engine_regs.sv|' -e 's|@SYNC@|$(abspath $(1))/rtl/cells/sync_2ff.sv|' \
+  -e 's|@TIE@|$(abspath $(1))/rtl/cells/metal_tie.sv|' -e 's|@CELLS@|$(abspath sim/asap7_cells.v)|' \
   -e 's|@CHECKER@|$(abspath $(COUNTER_CHECKER))|' $(COUNTER_SBY) > $$work/proof.sby; \
 start=$$(date +%s%N); \
 timeout $$(( $(COUNTER_TIMEOUT) + 60 )) sby -f -j 2 -d $$work/proof $$work/proof.sby > $$work/proof.log 2>&1; \
@@ -83,7 +84,7 @@ counter-proof: $(COUNTER_INPUTS)
 	@$(call counter_run,.,$(COUNTER_PROOF_DIR)); \
 	if [ "$$result" = PASS ] && [ -n "$$induction" ]; then \
 	  echo "$@: PASS, blocks_fetched clears on rst or search_start, adds one modulo 2^23 on first_chunk_sent" \
-	    "and holds otherwise, from every 23-bit value, word 0x013 reads {9'h0, blocks_fetched} and word 0x014 is unknown" \
+	    "and holds otherwise, from every 23-bit value, word 0x013 reads {9'h0, blocks_fetched} and word 0x016, the first after the map, is unknown" \
 	    "(k-induction at depth $$induction, base case to $(COUNTER_DEPTH) cycles, $$seconds s)"; \
 	else \
 	  echo "$@: FAIL: no proof of the blocks_fetched step ($${reason:-no induction result in $$work/proof.log})"; \

@@ -10,8 +10,8 @@ DIRECTED_MODELS := sim/asap7_cells.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 DIRECTED_SIM ?= $(SIM_4STATE) directed_lane_tb
 CLEAN_DIRS += $(DIRECTED_DIR)
 
-# the design's files from the copy, and any file that the copy adds
-directed_sources = $(if $(1),$(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) \
+# the design's files that the copy has, and any file that the copy adds
+directed_sources = $(if $(1),$(wildcard $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES))) \
   $(filter-out $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)),$(wildcard $(1)/rtl/*.sv)),$(RTL_FILES)) \
   $(DIRECTED_MODELS) $(DIRECTED_BENCH)
 

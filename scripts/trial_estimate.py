@@ -4,6 +4,7 @@ flops and cells, the synthesized and expected cell areas and the floorplan
 script's expected utilization in the frozen outline are read from the
 reports."""
 
+import json
 import os
 import re
 import shutil
@@ -40,6 +41,17 @@ def estimate(trial_dir, rtl, lanes):
     # the trial's own rtl/, patched already
     shutil.rmtree(os.path.join(source, "rtl"))
     shutil.copytree(rtl, os.path.join(source, "rtl"))
+
+    # An older rtl/ lacks the files that later releases added, such as the
+    # REVISION ties, so the design description keeps only the files it has.
+    design_path = os.path.join(source, "design.json")
+    with open(design_path) as handle:
+        design = json.load(handle)
+    design["files"] = [path for path in design["files"]
+                       if not path.startswith("rtl/") or os.path.isfile(os.path.join(source, path))]
+    with open(design_path, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
 
     # synthesis and the floorplan stage, whose script prints the estimate
     floorplan = os.path.join(build, "pnr", "1_floorplan.odb")

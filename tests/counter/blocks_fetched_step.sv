@@ -14,7 +14,7 @@ module blocks_fetched_step (
 );
 
   localparam logic [11:0] ADDRESS_BLOCKS_FETCHED = {10'h013, 2'b00};
-  localparam logic [11:0] ADDRESS_NEXT_WORD = {10'h014, 2'b00};
+  localparam logic [11:0] ADDRESS_NEXT_WORD = {10'h016, 2'b00};
 
   // No reset is assumed, so the counter starts from any value and its step is
   // checked over all 23 bits.
