@@ -10,11 +10,68 @@ metal revision 1, is then made on the base's routed database by eco/rail_hold.tc
 one spare AND2 and one REVISION tie (runs/eco-rail-hold.rst). The bench gained the banks
 case, the probe checks and the register cases (doc/design_review.rst, G1, G2, aa1).
 
-The clean-checkout ``make signoff`` of commit 89d3cc1 started on 2026-12-25 at 01:38
-UTC and had not ended when this record was written. The figures below are those of the
-two recording runs, the base's on the tree of 4b7801a and the change's on that of
-339537c, whose layouts have the same final DEFs as that run's (base md5 d497800e,
-checked by its base-def step).
+A fresh clone of commit 89d3cc1, with build/ a link to an empty folder, ran ``make
+signoff`` on 2026-12-25 from 01:38 to 04:05 UTC (146 minutes 54 seconds of wall time).
+It rebuilt the base to the final DEF that the change starts from (md5 d497800e), made
+the change (final DEF md5 8cc039b2), and both sign-off runs gave SIGNOFF PASS with the
+release bars applied: the base 29 checks and the change 30, each with its record check
+within 2% of runs/signoff.csv. signoff/pending had no rows. 38 of its 40 steps passed.
+
+Step lines::
+
+  build                passed    236 s  /opt/eda/bin/python3 flow/gds.py build/pnr/7_final.def build/pnr/grep_en
+  base-def             passed      1 s  base-def: build/pnr/7_final.def is release 1.4's final DEF (md5 d497800e
+  views                passed    618 s  -rw-r--r-- 1 root root 7111 Dec 25 01:49 scan_shift.tt.sdc
+  eco                  passed     99 s  /opt/eda/bin/python3 flow/gds.py build/eco/pnr/7_final.def build/eco/pnr
+  eco-views            passed    626 s  -rw-r--r-- 1 root root 7111 Dec 25 02:02 scan_shift.tt.sdc
+  signoff              passed   3255 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, re
+  eco-signoff          passed   2860 s  SIGNOFF PASS grep_engine_metal: 30 passed; not applicable: antenna, rebu
+  ir                   passed      6 s  ir_results: VSS        7.31 mV  1.04 % (limit 2.4 %) at (133.326, 170.64
+  eco-ir               passed      6 s  ir_results: VSS        7.31 mV  1.04 % (limit 2.4 %) at (133.326, 170.64
+  views-timing         passed    524 s  timing views: 24 passed, 0 failed
+  eco-views-timing     passed    564 s  timing views: 24 passed, 0 failed
+  xprop                passed      2 s  xprop-netlist: PASS
+  scan                 passed      5 s  scan: PASS
+  bist                 passed      7 s  bist: PASS
+  utilization          passed     11 s  utilization: PASS
+  vt                   passed      9 s  vt share: PASS
+  final-floorplan      passed      5 s  check_floorplan: all checks passed
+  frozen-floorplan     passed      2 s  frozen-floorplan: PASS, pins, bumps and regions as in release 1.0.1
+  views-physical       passed     19 s  views-physical: 7 passed, 0 failed
+  lane-trials          failed     11 s  lane trial: FAIL: released: 1 faults
+  workload-record      passed     13 s  workload record: up to date
+  directed             passed      3 s    DIRECTED FAIL held_end: block 1 byte 196: decoded 43, the model gives 
+  isolation            passed    104 s  isolation: PASS
+  counter              failed      1 s  counter-proof: FAIL: no proof of the blocks_fetched step (sby ended with
+  held                 passed     16 s  probe-bad: all 8 faulty copies refused
+  base-def-bad         passed      1 s  make[3]: *** [eco/eco.mk:61: check-base-def] Error 1
+  eco-bench            passed      5 s    BENCH FAIL presetn alone with RAIL_HOLD set: rail_req or rail_ack low 
+  views-physical-bad   passed     28 s  bump-map: refused, as it must, with all 4 expected faults
+  backlog              passed     95 s    failed assertion lane_copy_engine._witness_.check_3129 at word_backlog
+  eco-scan             passed      5 s  scan: PASS
+  eco-xprop            passed      3 s  xprop-netlist: PASS
+  eco-bist             passed      7 s  bist: PASS
+  eco-utilization      passed     10 s  utilization: PASS
+  eco-vt               passed     12 s  vt share: PASS
+  eco-final-floorplan  passed      5 s  check_floorplan: all checks passed
+  eco-views-physical   passed     20 s  views-physical: 7 passed, 0 failed
+  eco-frozen-floorplan passed      3 s  frozen-floorplan: PASS, pins, bumps and regions as in release 1.0.1
+  eco-supply-bad       passed      7 s  eco: FAIL: all_idle$_SDFF_PP0_ is on VDD, and its always-on net takes no
+  eco-isolation        passed     72 s  isolation: PASS
+  power                passed   1338 s  power-modes-bad: all four faulty inputs refused
+  38 passed, 2 failed
+
+The last lines of the directed, backlog, counter, base-def-bad, eco-bench and
+supply-bad steps are those of their bad inputs, which the steps require to fail.
+
+The counter and lane-trials steps failed on their own scripts, not on the design. The
+counter proof read ``engine_regs`` without the new tie wrapper, and the lane trials
+built older RTL with the current file list, which names ``metal_tie.sv``. Commit
+e3183aa fixes both (the proof reads the wrapper and checks word 0x016 as the first
+unknown word, and the trials keep only the files that their RTL has) and changes no
+design, layout or sign-off file. ``make check-counter`` and ``make check-lane-trials``
+then passed in the working checkout at e3183aa. No whole ``make signoff`` of e3183aa was
+run, so release 1.4's single clean run with every step passing is still owed.
 
 .. list-table:: Release 1.3 against release 1.4's base
    :header-rows: 1
