@@ -54,11 +54,17 @@ directed: directed-cases
 # executes: held_end must then copy words of the block before.
 DIRECTED_BAD := $(DIRECTED_DIR)/bad_end_pass
 
-directed-bad: directed-cases
+# The copy is made by a target of its own: make expands a recipe before its
+# first line runs, so the file list (a wildcard on the copy) must find it made.
+.PHONY: directed-bad-copy
+directed-bad-copy:
 	@rm -rf $(DIRECTED_BAD) && mkdir -p $(DIRECTED_BAD)
 	@cp -r rtl $(DIRECTED_BAD)/rtl
 	@patch -p1 --batch --forward --quiet -d $(DIRECTED_BAD) -i $(CURDIR)/tests/directed/bad_end_pass.patch \
 	  || { echo "tests/directed/bad_end_pass.patch does not apply"; exit 1; }
+
+directed-bad: directed-cases directed-bad-copy
+	@test -f $(DIRECTED_BAD)/rtl/grep_engine.sv || { echo "directed-bad: no patched copy in $(DIRECTED_BAD)"; exit 1; }
 	@log=$(DIRECTED_BAD)/held_end.log; \
 	$(call directed_run,$(DIRECTED_BAD),held_end,$$log); \
 	if $(call directed_passed,held_end,$$log); then \
