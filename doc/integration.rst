@@ -430,9 +430,10 @@ included, passes an AND gate in PD_TOP (``g_lane[i].u_clamp``) that holds it at 
 ``lane_iso`` is high. The UPF names these gates as its isolation strategy on VDD.
 Signals into PD_LANE need no clamp.
 
-The supply netlist build/pnr/7_final_pg.v holds 103,767 instances. Each was compared
-with the final DEF (its group PD_LANE, its region and its special nets) by
-``make check-views-physical``, with this result:
+The supply netlist build/pnr/7_final_pg.v of release 1.4's base layout holds 97,379
+instances. Each was compared with the final DEF (its group PD_LANE, its region and its
+special nets) by ``make check-views-physical`` in the release run of 89d3cc1, with this
+result:
 
 .. list-table::
    :header-rows: 1
@@ -441,39 +442,45 @@ with the final DEF (its group PD_LANE, its region and its special nets) by
      - Instances
      - Which
    * - VDD
-     - 18,672 cells, 8 macros
-     - PD_TOP logic and the summary banks
+     - 18,770 cells, 8 macros
+     - PD_TOP logic, its 264 spare gates and the summary banks
    * - VDD
-     - 459
-     - the clamp gates (153 per lane)
+     - 462
+     - the clamp gates (153 per lane) and the enable inverter of each lane's clamps
    * - VDD
      - 3,627
      - tap cells outside PD_LANE
    * - VDD_LANE
-     - 76,452 cells, 3 macros
-     - cells and history SRAMs under ``g_lane[i].u_lane``
+     - 69,634 cells, 3 macros
+     - cells, lane clock gates and history SRAMs under ``g_lane[i].u_lane`` and
+       ``g_lane[i].u_lane_cg``
    * - VDD_LANE
-     - 200
-     - further members of the PD_LANE group: 197 cells named by number (clock-tree
-       and repair buffers and gates that drive only lane cells) and the three lane
-       clock gates ``g_lane[i].u_lane_cg.u_icg``
+     - 308
+     - the lane spare gates, which the UPF names by the pattern ``spare_lane_*``
+   * - VDD_LANE
+     - 221
+     - further members of the PD_LANE group with names that synthesis and the layout
+       flow give (clock-tree and repair buffers and gates that drive only lane cells)
    * - VDD_LANE
      - 4,346
      - tap cells in the rows of PD_LANE, which are not group members
    * - VSS
-     - 103,767
+     - 97,379
      - every instance
 
-Fill and decap cells (152,654) are in the DEF and the GDS but not in the netlist. They
-take the rail of the rows they stand in: 57,549 on VDD and 95,105 on VDD_LANE, as the
-DEF's special nets confirm.
+A PD_LANE member with any other flat name, one that neither the UPF nor the flow gives,
+fails the check, so a UPF without the spare pattern is refused
+(``make check-views-physical-bad``). Fill and decap cells (146,287) are in the DEF and
+the GDS but not in the netlist. They take the rail of the rows they stand in: 56,644 on
+VDD and 89,643 on VDD_LANE, as the DEF's special nets confirm.
 
 The same check compares the UPF with the layout. The three lane clock gates are PD_LANE
 elements in the UPF, since they drive only lane registers and are placed in the lane's
 rows on VDD_LANE. Their enable comes from the always-on sequencer and needs no clamp.
-Timing repair resizes the clamp gates and changes their flavour (438 AND2x2_ASAP7_75t_R,
-11 AND2x4_ASAP7_75t_R, 9 AND2x2_ASAP7_75t_L and 1 AND2x2_ASAP7_75t_SL remain), and the
-UPF's ``use_interface_cell`` lists every AND2 that repair may pick.
+Timing repair resizes the clamp gates and changes their flavour (411 AND2x2_ASAP7_75t_R,
+32 AND2x4_ASAP7_75t_R, 11 AND2x2_ASAP7_75t_L, 2 AND2x6_ASAP7_75t_L, 2
+AND2x2_ASAP7_75t_SL and 1 AND2x6_ASAP7_75t_SL remain), and the UPF's
+``use_interface_cell`` lists every AND2 that repair may pick.
 
 Rail handshake
 ==============

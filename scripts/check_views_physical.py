@@ -16,6 +16,10 @@ CLAMP_NAME = re.compile(r"^g_lane\[\d+\]\.u_clamp\.")
 # the isolation gates themselves; the wrapper's enable inverter is always-on
 # like them but is no isolation cell
 CLAMP_GATE_NAME = re.compile(r"^g_lane\[\d+\]\.u_clamp\.g_bit\[\d+\]\.u_(and|or)$")
+# names that synthesis and the layout flow give the cells they add; a cell on
+# VDD_LANE with any other flat name must be named by the UPF
+FLOW_MADE_NAME = re.compile(
+    r"^(_\d+_|(clkbuf|clkload|rebuffer|split|hold|input|output|wire|place|clone|max_length|load_slew|fanout|buffer)\w*)$")
 
 
 class CannotRun(Exception):
@@ -364,10 +368,10 @@ def check_supplies(args, verdicts):
                 kind = "PD_LANE group, %s under a lane" % sort
             elif any(fnmatch.fnmatchcase(instance, pattern) for pattern in upf["lane_patterns"]):
                 kind = "PD_LANE group, %s by the UPF's name pattern" % sort
-            elif "/" in instance or "." in instance:
-                kind = "PD_LANE group, %s named outside the lanes" % sort
+            elif FLOW_MADE_NAME.match(instance):
+                kind = "PD_LANE group, %s named by the flow (buffers and gates that drive only lane cells)" % sort
             else:
-                kind = "PD_LANE group, %s named by number (buffers and gates that drive only lane cells)" % sort
+                kind = "PD_LANE group, %s named outside the lanes" % sort
         elif located and TAP_CELL.match(cell):
             expected, kind = "VDD_LANE", "tap cells in PD_LANE rows, outside the group"
         elif located:
@@ -431,12 +435,12 @@ def check_supplies(args, verdicts):
         by_upf = any(instance.startswith(prefix) for prefix in prefixes) \
             or any(fnmatch.fnmatchcase(instance, pattern) for pattern in upf["lane_patterns"])
         member = instance in members
-        named = "/" in instance or "." in instance
+        named = "/" in instance or "." in instance or not FLOW_MADE_NAME.match(instance)
         if by_upf and not member:
             verdicts.fault(name, "%s is under a PD_LANE element of the UPF but not in the group" % instance, "not member")
         elif member and named and not by_upf:
             verdicts.fault(name, "%s (%s) is on VDD_LANE in the layout, but the UPF puts it in PD_TOP" % (instance, cell),
-                           "top " + instance.split("/")[0].split(".u_")[0])
+                           "top " + re.sub(r"\d+", "#", instance.split("/")[0].split(".u_")[0]))
         if CLAMP_NAME.match(instance):
             if CLAMP_GATE_NAME.match(instance):
                 clamps[cell] += 1
