@@ -472,7 +472,8 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
        banks run aborts at 33 points around the end of a summary load, at least five of
        them while the banks are read, and starts the next search as soon as the end
        record is taken.
-     - held-registers and held-bad in ``make check-held``; banks
+     - held-registers and held-bad in ``make check-held``; banks, and banks-bad in ``make
+       check-held``
    * - AA1
      - S
      - Spare clusters with tied-off flops would be plain flops off every chain, which
@@ -503,7 +504,8 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
      - The core reset alone and both resets together clear ECO_CTRL, and an APB reset
        alone keeps it, in the base bench and in the change's bench patch.
      - resets and bist runs of the base bench; power run of the patched bench;
-       ``make eco-bench-bad`` (a copy cleared by ``presetn`` is refused)
+       ``make eco-bench-bad`` (copies cleared by ``presetn`` and kept through ``rst_n``
+       are refused); ``make registers-bad`` (a base copy kept through ``rst_n``)
    * - aa1
      - m
      - The released bench expected ``pslverr`` at 0x050, which REVISION now holds.

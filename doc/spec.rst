@@ -982,6 +982,12 @@ case therefore sets, for each bank, the bit of the missing trigram in the other 
 banks of one block's summary. ``make probe-bad`` requires the banks run to refuse eight
 copies of the probe unit, each of which leaves one bank out of the AND (tests/probe/).
 
+The banks run's two guards of its own are each seen to fail alone. ``make banks-bad``
+requires the banks run to stop on the idle-port guard with a probe unit that reports
+done at the end of its first literal, and on the abort guard with a scheduler that
+holds an ABORT until the probe is done (tests/banks/). The first copy still finds the
+right survivors, because every block of the case holds the other three literals.
+
 The project's own netlist checks (scripts/) run on the final netlist: a scan shift
 through every chain, a four-state reset check of the control outputs, the isolation
 simulation through an off-on cycle with every PD_LANE cell's outputs and state unknown

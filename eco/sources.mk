@@ -29,16 +29,19 @@ eco-sources: $(ECO_DESIGN)
 .PHONY: eco-sources
 
 # The patched bench must refuse copies of the patched RTL in which RAIL_HOLD
-# is ignored, stops a power-up, starts one by itself, or is lost in an APB
-# reset alone. Each patch in tests/eco/ goes on a further copy of the patched
-# sources, and the first failure of the power run must be the one named here.
+# is ignored, stops a power-up, starts one by itself, is lost in an APB reset
+# alone, or is kept through a core reset alone. Each patch in tests/eco/ goes
+# on a further copy of the patched sources, and the first failure of the power
+# run must be the one named here. A RAIL_HOLD kept through rst_n shows first in
+# the read of ECO_CTRL after that reset, whose message names only the register.
 ECO_BAD_DIR := $(ECO_DIR)/tb-bad
 ECO_BAD_RUN := power
-ECO_BAD := hold_ignored hold_stops_power_up hold_powers_up hold_cleared_by_presetn
+ECO_BAD := hold_ignored hold_stops_power_up hold_powers_up hold_cleared_by_presetn hold_kept_through_rst_n
 ECO_BAD_FAIL_hold_ignored := RAIL_HOLD after the first search: rail_req or rail_ack low
 ECO_BAD_FAIL_hold_stops_power_up := START with RAIL_HOLD written while the rail was off: rail_req not 1
 ECO_BAD_FAIL_hold_powers_up := RAIL_HOLD written while the rail is off: rail_req rose with no START
 ECO_BAD_FAIL_hold_cleared_by_presetn := presetn alone with RAIL_HOLD set: rail_req or rail_ack low
+ECO_BAD_FAIL_hold_kept_through_rst_n := register 054 reads 00000001, expected 00000000
 ECO_BAD_SOURCES = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print(" ".join(design["files"] + ["sim/asap7_cells.v"] + design["bench"]["files"]))'
 

@@ -96,9 +96,67 @@ probe-bad: $(RTL_FILES) $(BENCH_FILES) $(PROBE_BAD_PATCHES)
 	done; \
 	echo "$@: all $(words $(PROBE_BAD_PATCHES)) faulty copies refused"
 
+# $(call bench_bad,FOLDER,RUN,EXPECT,COPIES) puts each patch in FOLDER on a copy
+# of rtl/ under COPIES and runs the bench alone with RUN. EXPECT maps the name of
+# each patch to the pattern that the first failure must match, as
+# NAME:PATTERN|NAME:PATTERN.
+define bench_bad
+@test -n "$(wildcard $(1)/*.patch)" || { echo "$@: FAIL: cannot run, no patch in $(1)/"; exit 1; }
+@echo '$(3)' | tr '|' '\n' | while IFS=: read -r name pattern; do \
+  test -f $(1)/$$name.patch || { echo "$@: FAIL: cannot run, no $(1)/$$name.patch for \"$$pattern\""; exit 1; }; \
+done
+@for patch in $(sort $(wildcard $(1)/*.patch)); do \
+  name=$$(basename $$patch .patch); \
+  pattern=$$(echo '$(3)' | tr '|' '\n' | sed -n "s/^$$name://p"); \
+  test -n "$$pattern" || { echo "$@: FAIL: cannot run, no expected failure for $$patch"; exit 1; }; \
+  copy=$(4)/$$name; \
+  log=$$copy/test=$(2).log; \
+  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
+  patch -p1 -s -d $$copy < $$patch || { echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
+  $(call sim_bench,$(BENCH_TOP)) $(addprefix $$copy/,$(RTL_FILES)) sim/asap7_cells.v $(BENCH_FILES) \
+    +test=$(2) +period_ns=1 > $$log 2>&1; \
+  first=$$(grep -m 1 "^BENCH FAIL" $$log); \
+  if tail -1 $$log | grep -qx 'BENCH PASS' && [ -z "$$first" ]; then \
+    echo "$@: FAIL: the $(2) run passed with $$patch"; exit 1; \
+  elif echo "$$first" | grep -qE "^BENCH FAIL $$pattern"; then \
+    echo "$@: the $(2) run refused $$patch, as it must:"; echo "  $$first"; \
+  else \
+    echo "$@: FAIL: the $(2) run with $$patch did not stop on \"$$pattern\", see $$log"; \
+    echo "  $${first:-no BENCH FAIL line}"; exit 1; \
+  fi; \
+done; \
+echo "$@: every faulty copy refused, $(words $(wildcard $(1)/*.patch)) in all"
+endef
+
+# Each of the banks run's own guards must stop a copy of the RTL before any
+# other check does: a probe unit that reports done at the end of the first
+# literal, so that the next column's load begins while the banks would still be
+# read, and a scheduler that holds an ABORT until the probe is done. The first
+# copy still finds the right survivors, because every block of the banks case
+# holds the other three literals.
+BANKS_BAD_RUN := banks
+BANKS_BAD_DIR := $(BUILD)/banks-bad
+BANKS_BAD_EXPECT := done_after_first_literal:the fetch port was idle for [0-9]+ cycles after the summary load|abort_after_probe:only [0-9]+ aborts took effect while the banks were read
+CLEAN_DIRS += $(BANKS_BAD_DIR)
+
+banks-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/banks/*.patch)
+	$(call bench_bad,tests/banks,$(BANKS_BAD_RUN),$(BANKS_BAD_EXPECT),$(BANKS_BAD_DIR))
+
+# The resets run must refuse a copy whose ECO_CTRL is cleared only by both
+# resets together, and so is kept through rst_n alone.
+REGISTERS_BAD_RUN := resets
+REGISTERS_BAD_DIR := $(BUILD)/registers-bad
+REGISTERS_BAD_EXPECT := eco_ctrl_kept_through_rst_n:register 054 reads 00000081, expected 00000000
+CLEAN_DIRS += $(REGISTERS_BAD_DIR)
+
+registers-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/registers/*.patch)
+	$(call bench_bad,tests/registers,$(REGISTERS_BAD_RUN),$(REGISTERS_BAD_EXPECT),$(REGISTERS_BAD_DIR))
+
 check-held:
 	@$(MAKE) --no-print-directory held-registers
 	@$(MAKE) --no-print-directory held-bad
 	@$(MAKE) --no-print-directory probe-bad
+	@$(MAKE) --no-print-directory banks-bad
+	@$(MAKE) --no-print-directory registers-bad
 
-.PHONY: held-registers held-bad probe-bad check-held
+.PHONY: held-registers held-bad probe-bad banks-bad registers-bad check-held
