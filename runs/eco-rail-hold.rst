@@ -128,6 +128,8 @@ coverage and mutants ran on the patched copy's bench (runs/eco-rail-hold-bench.r
 
 The worst hold path of both, +0.7 ps at FF, runs from the port ``scan_in[4]`` to the
 first flop of its chain and is not touched by the change. The patched RTL's own
-synthesis has 92 fewer cells than the base RTL's (75,267 against 75,359). Sign-off reads
-it for the size and equivalence checks only, and the cause was not looked into; the
+synthesis has 92 fewer cells than the base RTL's (75,267 against 75,359). Synthesis maps
+the flat netlist as a whole, and the two unit estimates of the release run of 89d3cc1
+differ in units that the change does not touch (probe_unit +5, hit_merger -7, mbist +10,
+din_stage -2). Sign-off reads that netlist for the size and equivalence checks only; the
 change's layout netlist is the base's with the rewiring above.
