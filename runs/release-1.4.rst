@@ -10,77 +10,79 @@ metal revision 1, is then made on the base's routed database by eco/rail_hold.tc
 one spare AND2 and one REVISION tie (runs/eco-rail-hold.rst). The bench gained the banks
 case, the probe checks and the register cases (doc/design_review.rst, G1, G2, aa1).
 
-A fresh clone of commit 1fd45c0, with build/ a link to an empty folder, ran ``make
-signoff`` on 2026-12-25 from 04:31 to 06:44 UTC (133 minutes 2 seconds of wall time),
+A fresh clone of commit 352b167, with build/ a link to an empty folder, ran ``make
+signoff`` on 2026-12-25 from 06:53 to 08:48 UTC (115 minutes 4 seconds of wall time),
 and every one of its 40 steps passed. It rebuilt the base to the final DEF that the
 change starts from (md5 d497800e), made the change (final DEF md5 8cc039b2), and both
 sign-off runs gave SIGNOFF PASS with the release bars applied: the base 29 checks and
 the change 30, each with its record check within 2% of runs/signoff.csv. signoff/pending
-had no rows. Every figure in both sign-off reports equals that of the earlier run of
-89d3cc1 below, apart from simulation times and the GDS files' hashes.
+had no rows. Every figure in both sign-off reports equals that of the earlier runs
+below, apart from check times, simulation times and the GDS files' hashes.
 
 Step lines::
 
-  build                passed    216 s  /opt/eda/bin/python3 flow/gds.py build/pnr/7_final.def build/pnr/grep_en
+  build                passed    178 s  /opt/eda/bin/python3 flow/gds.py build/pnr/7_final.def build/pnr/grep_en
   base-def             passed      1 s  base-def: build/pnr/7_final.def is release 1.4's final DEF (md5 d497800e
-  views                passed    585 s  -rw-r--r-- 1 root root 7111 Dec 25 04:41 scan_shift.tt.sdc
-  eco                  passed    108 s  /opt/eda/bin/python3 flow/gds.py build/eco/pnr/7_final.def build/eco/pnr
-  eco-views            passed    549 s  -rw-r--r-- 1 root root 7111 Dec 25 04:53 scan_shift.tt.sdc
-  signoff              passed   2778 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, re
-  eco-signoff          passed   2600 s  SIGNOFF PASS grep_engine_metal: 30 passed; not applicable: antenna, rebu
-  ir                   passed      6 s  ir_results: VSS        7.31 mV  1.04 % (limit 2.4 %) at (133.326, 170.64
-  eco-ir               passed      6 s  ir_results: VSS        7.31 mV  1.04 % (limit 2.4 %) at (133.326, 170.64
-  views-timing         passed    543 s  timing views: 24 passed, 0 failed
-  eco-views-timing     passed    544 s  timing views: 24 passed, 0 failed
-  xprop                passed      2 s  xprop-netlist: PASS
-  scan                 passed      4 s  scan: PASS
+  views                passed    472 s  -rw-r--r-- 1 root root 7111 Dec 25 07:02 scan_shift.tt.sdc
+  eco                  passed     79 s  /opt/eda/bin/python3 flow/gds.py build/eco/pnr/7_final.def build/eco/pnr
+  eco-views            passed    469 s  -rw-r--r-- 1 root root 7111 Dec 25 07:11 scan_shift.tt.sdc
+  signoff              passed   2317 s  SIGNOFF PASS grep_engine: 29 passed; not applicable: frozen, antenna, re
+  eco-signoff          passed   2299 s  SIGNOFF PASS grep_engine_metal: 30 passed; not applicable: antenna, rebu
+  ir                   passed      4 s  ir_results: VSS        7.31 mV  1.04 % (limit 2.4 %) at (133.326, 170.64
+  eco-ir               passed      7 s  ir_results: VSS        7.31 mV  1.04 % (limit 2.4 %) at (133.326, 170.64
+  views-timing         passed    426 s  timing views: 24 passed, 0 failed
+  eco-views-timing     passed    430 s  timing views: 24 passed, 0 failed
+  xprop                passed      1 s  xprop-netlist: PASS
+  scan                 passed      3 s  scan: PASS
   bist                 passed      5 s  bist: PASS
-  utilization          passed      9 s  utilization: PASS
-  vt                   passed      7 s  vt share: PASS
+  utilization          passed      8 s  utilization: PASS
+  vt                   passed      6 s  vt share: PASS
   final-floorplan      passed      4 s  check_floorplan: all checks passed
-  frozen-floorplan     passed      2 s  frozen-floorplan: PASS, pins, bumps and regions as in release 1.0.1
-  views-physical       passed     15 s  views-physical: 7 passed, 0 failed
-  isolation            passed     85 s  isolation: PASS
-  workload-record      passed     10 s  workload record: up to date
-  directed             passed      2 s    DIRECTED FAIL held_end: block 1 byte 196: decoded 43, the model gives 
-  backlog              passed     76 s    failed assertion lane_copy_engine._witness_.check_3129 at word_backlog
+  frozen-floorplan     passed      1 s  frozen-floorplan: PASS, pins, bumps and regions as in release 1.0.1
+  views-physical       passed     13 s  views-physical: 7 passed, 0 failed
+  isolation            passed     66 s  isolation: PASS
+  workload-record      passed      9 s  workload record: up to date
+  directed             passed      3 s    DIRECTED FAIL held_end: block 1 byte 196: decoded 43, the model gives 
+  backlog              passed     75 s    failed assertion lane_copy_engine._witness_.check_3129 at word_backlog
   counter              passed      5 s    BENCH FAIL many: BLOCKS_FETCHED reads 0 during traffic, the fetch port
-  held                 passed     12 s  probe-bad: all 8 faulty copies refused
-  base-def-bad         passed      2 s  make[3]: *** [eco/eco.mk:61: check-base-def] Error 1
-  lane-trials          passed    163 s  bad_near_128: failed on its bad input (stream), as it must
-  eco-bench            passed      4 s    BENCH FAIL presetn alone with RAIL_HOLD set: rail_req or rail_ack low 
+  held                 passed     18 s  registers-bad: every faulty copy refused, 1 in all
+  base-def-bad         passed      1 s  make[3]: *** [eco/eco.mk:61: check-base-def] Error 1
+  eco-bench            passed      6 s    BENCH FAIL register 054 reads 00000001, expected 00000000 (mask ffffff
+  lane-trials          passed    164 s  bad_near_128: failed on its bad input (stream), as it must
   eco-scan             passed      4 s  scan: PASS
   eco-xprop            passed      3 s  xprop-netlist: PASS
-  views-physical-bad   passed     22 s  bump-map: refused, as it must, with all 4 expected faults
-  eco-bist             passed      6 s  bist: PASS
-  eco-utilization      passed      8 s  utilization: PASS
-  eco-vt               passed      9 s  vt share: PASS
+  views-physical-bad   passed     23 s  bump-map: refused, as it must, with all 4 expected faults
+  eco-bist             passed      5 s  bist: PASS
+  eco-utilization      passed      9 s  utilization: PASS
+  eco-vt               passed      8 s  vt share: PASS
   eco-final-floorplan  passed      4 s  check_floorplan: all checks passed
-  eco-views-physical   passed     13 s  views-physical: 7 passed, 0 failed
-  eco-isolation        passed     53 s  isolation: PASS
+  eco-views-physical   passed     15 s  views-physical: 7 passed, 0 failed
   eco-frozen-floorplan passed      2 s  frozen-floorplan: PASS, pins, bumps and regions as in release 1.0.1
-  eco-supply-bad       passed      5 s  eco: FAIL: all_idle$_SDFF_PP0_ is on VDD, and its always-on net takes no
-  power                passed   1269 s  power-modes-bad: all four faulty inputs refused
+  eco-supply-bad       passed      7 s  eco: FAIL: all_idle$_SDFF_PP0_ is on VDD, and its always-on net takes no
+  eco-isolation        passed     66 s  isolation: PASS
+  power                passed   1224 s  power-modes-bad: all four faulty inputs refused
   40 passed, 0 failed
 
 The last lines of the directed, backlog, counter, base-def-bad, eco-bench and
 supply-bad steps are those of their bad inputs, which the steps require to fail.
 
-Two later commits add bad inputs and change no design, layout or sign-off file. 24db60a
-makes the UPF check refuse a PD_LANE member that neither the UPF nor the flow names, and
-drops the spare pattern from the UPF's bad input. 37a8e46 adds ``make banks-bad`` and
-``make registers-bad`` to the held step and a fifth faulty copy to eco-bench-bad. In the
-same checkout, moved to 37a8e46, the five steps that these commits touch were run again
-on the run's build::
+The earlier runs
+================
+
+An earlier fresh clone of 1fd45c0 ran ``make signoff`` from 04:31 to 06:44 UTC (133
+minutes 2 seconds) and passed all 40 steps with the same DEFs and figures. The commits
+after it add bad inputs and records and change no design, layout or sign-off file.
+24db60a makes the UPF check refuse a PD_LANE member that neither the UPF nor the flow
+names, and drops the spare pattern from the UPF's bad input. 37a8e46 adds ``make
+banks-bad`` and ``make registers-bad`` to the held step and a fifth faulty copy to
+eco-bench-bad. Before the run of 352b167, the five steps that these commits touch were
+run again on the build of 1fd45c0, in its checkout moved to 37a8e46::
 
   views-physical       passed     30 s  views-physical: 7 passed, 0 failed
   eco-views-physical   passed     53 s  views-physical: 7 passed, 0 failed
   views-physical-bad   passed     57 s  bump-map: refused, as it must, with all 4 expected faults
   held                 passed     36 s  registers-bad: every faulty copy refused, 1 in all
   eco-bench            passed     14 s    BENCH FAIL register 054 reads 00000001, expected 00000000 (mask ffffffff)
-
-The earlier run
-===============
 
 A fresh clone of commit 89d3cc1 ran ``make signoff`` from 01:38 to 04:05 UTC (146
 minutes 54 seconds) and reached the same DEFs and the same SIGNOFF PASS of both
