@@ -64,10 +64,6 @@ include scripts/counter.mk
 # load and hold checks of the registers with load enables, on the RTL
 include scripts/held.mk
 
-# the RAIL_HOLD metal change: patched sources, its layout and its checks
-include eco/sources.mk
-include eco/eco.mk
-
 .PHONY: synth finish gds views equivalence signoff early ci check-floorplan check-final-floorplan \
   check-placed check-placed-bad bench tools-present clean
 
@@ -127,7 +123,7 @@ endef
 $(foreach file,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(file))))
 
 # the power grid stage rewrites the bump map
-$(HANDOFF)/bump_map.csv: $(if $(LAYOUT_BY_ECO),$(LAYOUT_BY_ECO),$(LAYOUT_DIR))/2_pdn.odb
+$(HANDOFF)/bump_map.csv: $(LAYOUT_DIR)/2_pdn.odb
 
 # Self-contained hand-off constraints, one file a mode and corner. Each is
 # written in a session on the final netlist and the parasitics that the
@@ -425,52 +421,37 @@ define step_summary
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Release 1.4's base to GDS and its RAIL_HOLD metal change on the base's final
-# database, each signed off at the release bars in a run of its own, with
-# their hand-off views, IR results, the hand-off SDC and timing views against
-# sign-off's slack, and the own scripts that sign-off does not cover. Those on
-# netlists and layouts run on both layouts, the power table on the base, and
-# those on the lanes' RTL and the workload on the sources. Only SIGNOFF PASS
-# passes, and with --release an item on the pending list fails too.
+# The design from a clean checkout to GDS, signed off at the release bars,
+# with its hand-off views, IR results, the hand-off SDC and timing views
+# against sign-off's slack, and the own scripts that sign-off does not cover:
+# those on the final netlist and layout, the power table, and those on the
+# lanes' RTL and the workload on the sources. Only SIGNOFF PASS passes, and
+# with --release an item on the pending list fails too.
 SIGNOFF_STEPS_DIR := $(BUILD)/steps/signoff
-SIGNOFF_LAYOUT_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical frozen-floorplan
-SIGNOFF_CHECKS := $(SIGNOFF_LAYOUT_CHECKS) power lane-trials workload-record directed backlog counter held base-def-bad \
-  eco-bench views-physical-bad
-SIGNOFF_ECO_CHECKS := $(SIGNOFF_LAYOUT_CHECKS) supply-bad
+SIGNOFF_CHECKS := scan xprop isolation bist utilization vt final-floorplan views-physical frozen-floorplan \
+  power lane-trials workload-record directed backlog counter held views-physical-bad
 SIGNOFF_JOBS ?= 3
 
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) --release
-ECO_SIGNOFF_RUN ?= signoff run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),build,,$(MAKE) --no-print-directory $(SYNTH_NETLIST) $(FINAL_OUTPUTS) $(FINAL_GDS))
-	$(call run_step,$(SIGNOFF_STEPS_DIR),base-def,build,$(MAKE) --no-print-directory check-base-def)
-	@$(MAKE) --no-print-directory -j 2 signoff-run signoff-layouts
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-signoff,eco eco-views,$(ECO_SIGNOFF_RUN),SIGNOFF PASS)
+	@$(MAKE) --no-print-directory -j 2 signoff-run signoff-views
 	$(call run_step,$(SIGNOFF_STEPS_DIR),ir,signoff,$(MAKE) --no-print-directory handoff-ir)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-ir,eco-signoff,$(MAKE) --no-print-directory eco-handoff-ir)
 	$(call run_step,$(SIGNOFF_STEPS_DIR),views-timing,views signoff,$(MAKE) --no-print-directory check-views-timing)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-views-timing,eco-views eco-signoff,$(MAKE) --no-print-directory eco-check-views-timing)
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS)) \
-	  $(addprefix signoff-eco-check-,$(SIGNOFF_ECO_CHECKS))
-	$(call step_summary,$(SIGNOFF_STEPS_DIR),build base-def signoff views eco eco-views eco-signoff ir eco-ir \
-	  views-timing eco-views-timing $(SIGNOFF_CHECKS) $(addprefix eco-,$(SIGNOFF_ECO_CHECKS)))
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+	$(call step_summary,$(SIGNOFF_STEPS_DIR),build signoff views ir views-timing $(SIGNOFF_CHECKS))
 
-# the base's sign-off beside the views of both layouts and the change
+# sign-off beside the hand-off views
 signoff-run:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),signoff,build,$(SIGNOFF_RUN),SIGNOFF PASS)
 
-signoff-layouts:
+signoff-views:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),views,build,$(MAKE) --no-print-directory views)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco,base-def,$(MAKE) --no-print-directory eco-synth eco-finish eco-gds)
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-views,eco,$(MAKE) --no-print-directory eco-views)
 
 signoff-check-%:
 	$(call run_step,$(SIGNOFF_STEPS_DIR),$*,build,$(MAKE) --no-print-directory check-$*)
-
-signoff-eco-check-%:
-	$(call run_step,$(SIGNOFF_STEPS_DIR),eco-$*,eco eco-views,$(MAKE) --no-print-directory eco-check-$*)
 
 # Continuous integration: the sources' checks, coverage and mutants among
 # them, the workload record and the lane trials, beside the flow through
@@ -479,7 +460,7 @@ CI_DIR := $(BUILD)/steps/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_STEPS := sources model records trials directed backlog synthesis placement early equivalence placed-check placed-check-bad \
-  floorplan-check floorplan-check-bad counter held eco-sources
+  floorplan-check floorplan-check-bad counter held
 
 $(addprefix ci-,$(CI_STEPS)): STEP_TIMEOUT := 2400
 
@@ -496,9 +477,6 @@ ci-counter:
 
 ci-held:
 	$(call run_step,$(CI_DIR),held,,$(MAKE) --no-print-directory check-held)
-
-ci-eco-sources:
-	$(call run_step,$(CI_DIR),eco-sources,,$(MAKE) --no-print-directory check-eco-sources)
 
 ci-model:
 	$(call run_step,$(CI_DIR),model,,python3 -m model.test_model)

@@ -50,10 +50,6 @@ endef
 # the final database and netlists
 FINAL_OUTPUTS := $(addprefix $(LAYOUT_DIR)/7_final,.odb .def .v _pg.v)
 
-# The layout's stages, which the metal change's world replaces by its ECO
-# script on the base's final database.
-ifndef LAYOUT_BY_ECO
-
 # floorplan
 $(LAYOUT_DIR)/1_floorplan.inputs: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/spares.tcl flow/scan.tcl $(layout_common) FORCE
 	$(call content_stamp,$(layout_version) die_height=$(DIE_HEIGHT))
@@ -109,8 +105,6 @@ $(LAYOUT_DIR)/7_final.inputs: $(LAYOUT_DIR)/6_1_clock.odb flow/finish.tcl $(layo
 
 $(FINAL_OUTPUTS) &: $(LAYOUT_DIR)/7_final.inputs
 	$(call layout_stage,finish)
-
-endif
 
 # Parasitics of the final layout, from its DEF and the kit's extraction rules,
 # in OpenROAD (see tools/README.rst); one extraction serves both corners.

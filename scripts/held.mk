@@ -152,11 +152,29 @@ CLEAN_DIRS += $(REGISTERS_BAD_DIR)
 registers-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/registers/*.patch)
 	$(call bench_bad,tests/registers,$(REGISTERS_BAD_RUN),$(REGISTERS_BAD_EXPECT),$(REGISTERS_BAD_DIR))
 
+# The power run must refuse copies in which RAIL_HOLD is ignored, stops a
+# power-up, starts one by itself, is lost in an APB reset alone, or is kept
+# through a core reset alone. A RAIL_HOLD kept through rst_n shows first in the
+# read of ECO_CTRL after that reset, whose message names only the register.
+RAIL_HOLD_BAD_RUN := power
+RAIL_HOLD_BAD_DIR := $(BUILD)/rail-hold-bad
+RAIL_HOLD_BAD_EXPECT = $(subst | ,|,$(RAIL_HOLD_BAD_LIST))
+RAIL_HOLD_BAD_LIST := hold_ignored:RAIL_HOLD after the first search: rail_req or rail_ack low|\
+hold_stops_power_up:START with RAIL_HOLD written while the rail was off: rail_req not 1|\
+hold_powers_up:RAIL_HOLD written while the rail is off: rail_req rose with no START|\
+hold_cleared_by_presetn:presetn alone with RAIL_HOLD set: rail_req or rail_ack low|\
+hold_kept_through_rst_n:register 054 reads 00000001, expected 00000000
+CLEAN_DIRS += $(RAIL_HOLD_BAD_DIR)
+
+rail-hold-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/rail_hold/*.patch)
+	$(call bench_bad,tests/rail_hold,$(RAIL_HOLD_BAD_RUN),$(RAIL_HOLD_BAD_EXPECT),$(RAIL_HOLD_BAD_DIR))
+
 check-held:
 	@$(MAKE) --no-print-directory held-registers
 	@$(MAKE) --no-print-directory held-bad
 	@$(MAKE) --no-print-directory probe-bad
 	@$(MAKE) --no-print-directory banks-bad
 	@$(MAKE) --no-print-directory registers-bad
+	@$(MAKE) --no-print-directory rail-hold-bad
 
-.PHONY: held-registers held-bad probe-bad banks-bad registers-bad check-held
+.PHONY: held-registers held-bad probe-bad banks-bad registers-bad rail-hold-bad check-held
