@@ -552,7 +552,8 @@ Clocks and resets
      - at least 60 ns low, with both clocks running
      -
 
-Both clocks must run while either reset is low. Each reset asserts asynchronously and
+Both clocks must run while either reset is low, and ``pclk`` may stop while both
+resets are high and no access is in progress. Each reset asserts asynchronously and
 is released through its own synchronizer: the logic behind it is in reset from the
 second edge of its clock after the input falls until the fourth edge after it rises.
 The reset inputs reach only their synchronizers, within 1 ns of wire, and have no hold

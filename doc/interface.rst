@@ -196,7 +196,8 @@ Clocks and resets
 
 Each reset input passes its own synchronizer. The logic behind it is in reset
 from the second edge of its clock after the input falls until the fourth edge
-after the input rises. Both clocks must run while either reset is low.
+after the input rises. Both clocks must run while either reset is low, and
+``pclk`` may stop while both resets are high and no access is in progress.
 Every register of the engine, configuration included, lives in the ``clk``
 domain. The ``pclk`` side of the APB port holds no state besides its handshake.
 
@@ -214,11 +215,14 @@ domain. The ``pclk`` side of the APB port holds no state besides its handshake.
      - 60 ns
      - six ``pclk`` cycles, which cover the APB synchronizer and the release of its request
 
-No port accepts a transfer while the logic behind it is in reset. While the core
-is in reset ``din_tready``, ``fetch_valid``, ``hit_tvalid`` and ``rail_req`` are
-low and APB accesses wait with ``pready`` low. While the APB side is in reset
-``pready`` is low. The outcome of each reset in mid-traffic is given in
-`Resets in operation`_.
+No port accepts a transfer while the logic behind it is in reset. ``din_tready``
+and ``hit_tvalid`` fall right after the second ``clk`` edge after ``rst_n`` falls
+and ``fetch_valid`` right after the third, and all three stay low up to and
+including the fourth edge after ``rst_n`` rises. ``pready`` falls right after the
+third ``pclk`` edge after ``presetn`` falls and stays low while the APB side is in
+reset. A transfer at the edge named or an earlier one completes normally. While
+the core is in reset APB accesses wait with ``pready`` low. The outcome of each
+reset in mid-traffic is given in `Resets in operation`_.
 
 Search
 ------
@@ -304,7 +308,8 @@ size is a multiple of 128 (the empty block included) therefore ends with the
 empty response of the chunk that follows its last byte. A lane has at most three
 chunk requests issued and not yet consumed, so at most two chunk requests of a
 block follow the one whose response ends it. Their responses are one empty beat
-each and are discarded. Chunk numbers of a block start at 0 and rise by one.
+each and are discarded. They may still be presented and answered after the
+search's end record. Chunk numbers of a block start at 0 and rise by one.
 Summary request numbers of a column run from 0 to 127 in order, and at most two
 summary requests are outstanding.
 
@@ -475,8 +480,12 @@ Registers
 ---------
 
 The registers are 32 bits wide, at byte offsets with ``paddr[1:0]`` = 0. Each
-access crosses to the ``clk`` domain by a four-phase handshake and takes about
-three ``pclk`` cycles plus the synchronization, during which ``pready`` is low.
+access crosses to the ``clk`` domain by a four-phase handshake, during which
+``pready`` is low. An access after at least one idle ``pclk`` cycle has four wait
+states. One whose setup phase begins at the edge where the one before completes has
+five, while the handshake of the one before returns to idle. No access outside
+reset has more. While the APB side sees a core reset an access waits for its
+end (see `Resets in operation`_).
 Every register resets to 0 with the core reset, except ID and REVISION.
 
 .. list-table::
@@ -502,7 +511,7 @@ Every register resets to 0 with the core reset, except ID and REVISION.
    * - 0x00C
      - HIT_COUNT
      - RO
-     - hit records sent in the current or last search
+     - hit records sent in the current or last search. A record counts when it enters the two-entry output stage, so while ``hit_tready`` is low HIT_COUNT can lead the records transferred by up to two.
    * - 0x010
      - COLUMN_FIRST
      - RW
@@ -569,7 +578,7 @@ the literal's length are ignored. ``COLUMN_COUNT`` above 65536 is not supported.
      - self-test finished, kept until the next BIST_START
    * - 3
      - BLOCK_ERROR
-     - an error record was sent in the current or last search, cleared by START
+     - an error record was sent in the current or last search, set when the record enters the output stage like HIT_COUNT, cleared by START
    * - 4
      - TAG_ERROR
      - an unexpected response was dropped, cleared by START
@@ -765,21 +774,28 @@ by ``din_tid`` 7, ``din_tkeep`` all zero and ``din_tdata[13:0]`` equal to the
 flush number. A flush response with an older number is discarded like any other
 beat.
 
-The flush number is a 14-bit counter plus one, and the counter then takes that
-value. The counter is cleared only when both resets are asserted together, so the
-first flush after power-on carries number 1. A core reset alone and an abort keep
-it, so each flush carries the previous number plus one, modulo 16384. Other fetch
-requests may follow the flush before its response arrives. Because both resets together
-clear the counter, the memory system must hold no response outstanding when both
-resets are asserted together, as at power-on; otherwise the echo of a flush sent before
-that reset could carry the same number as the new one.
+The flush number is a 14-bit counter plus one, and the counter takes that value
+when the flush is issued. The counter is cleared while the core reset and the APB
+reset overlap in the ``clk`` domain, which the APB reset reaches through its own
+synchronizer and a second one. It is therefore cleared when ``rst_n`` and
+``presetn`` are low together for 30 ns or more, kept when one of them rises 60 ns or
+more before the other falls, and may or may not be cleared in between. The first
+flush after power-on carries number 1. A core reset alone and an abort keep the
+counter, so each flush carries the previous number plus one, modulo 16384. A flush
+cancelled by a core reset before its transfer still uses its number, so the memory
+system can see a number skipped (1, then 3). Other fetch requests may follow the
+flush before its response arrives. The memory system must hold no response
+outstanding whenever the resets may clear the counter, as at power-on. Otherwise the
+echo of a flush sent before that reset could carry the same number as the new one.
 
 Unexpected responses
 ~~~~~~~~~~~~~~~~~~~~
 
-Outside a flush, a beat whose ``din_tid`` differs from the tag of the oldest
-unanswered request, or that arrives while no request is unanswered, is discarded
-together with the rest of its response up to ``din_tlast``, and TAG_ERROR is set.
+A request is unanswered from the ``clk`` edge of its handshake on, and a beat at
+that edge with its tag may be taken as its response or discarded. Outside a
+flush, a beat whose ``din_tid`` differs from the tag of the oldest unanswered
+request, or that arrives while no request is unanswered, is discarded together
+with the rest of its response up to ``din_tlast``, and TAG_ERROR is set.
 The oldest request stays unanswered and its response is still awaited, so a search
 ends normally when the expected responses follow. A wrong response that carries
 the expected tag cannot be told apart from the right one.
@@ -809,7 +825,7 @@ resource. Where it says that the order is free, either outcome is correct.
    * - START while the rail is off
      - power-up, then the search
    * - START or BIST_START during power-up
-     - ``pslverr``, since power-up only follows an accepted START or BIST_START, which makes the engine busy
+     - ``pslverr`` while SEARCH_BUSY or BIST_BUSY is set. After ABORT has ended the search, accepted and served once the power-up completes.
    * - START while the engine waits for ``rail_ack`` low after a core reset
      - accepted, power-up follows once ``rail_ack`` has fallen
    * - START or BIST_START during power-down
@@ -817,7 +833,7 @@ resource. Where it says that the order is free, either outcome is correct.
    * - ABORT during a search
      - no new request is issued after the one being presented and at most one more that the fetch port already holds, the lanes and hit buffers are cleared, a flush is issued, and once its response has arrived the end record is sent with aborted set and ABORTED is set
    * - ABORT while a hit or error record is presented
-     - the presented record is transferred, then the end record with aborted set follows
+     - the presented record and any record waiting behind it in the output stage are transferred, then the end record with aborted set follows
    * - ABORT once the end record has entered the output stage (presented, or waiting behind a stalled record)
      - no effect, the end record is transferred with aborted clear
    * - ABORT during power-up
@@ -857,7 +873,7 @@ Resets in operation
    * - ``presetn`` alone
      - The APB side returns to idle and drops its request. A search or self-test goes on, and the configuration, BLOCKS_FETCHED and ECO_CTRL are kept. A write in progress when ``presetn`` asserts may or may not take effect. After the release the APB side waits for the acknowledge to be low before it starts the next access.
    * - both together
-     - both of the above, and the flush counter is cleared
+     - both of the above, and the flush counter is cleared if they overlap long enough (see `Flush`_)
 
 The APB side sees the core reset through a synchronizer. An access in progress
 when it sees the reset ends with ``pslverr``, and a new access waits with
@@ -882,10 +898,10 @@ Throughput
 ----------
 
 Each lane sustains 6 decoded bytes per ``clk`` cycle on copy-heavy logs in which
-every block survives, with a fetch latency of at most 64 cycles, about one hit
-per 256 decoded bytes and ``hit_tready`` high. The rate is measured as the sum of
-the decoded sizes of all blocks fetched, divided by ``LANES`` and by the cycles
-from the first chunk response beat to the end record.
+every block survives, with a fetch latency of at most 64 cycles, at most one hit
+per 256 decoded bytes on average and ``hit_tready`` high. The rate is measured as
+the sum of the decoded sizes of all blocks fetched, divided by ``LANES`` and by the
+cycles from the first chunk response beat to the end record.
 
 Reference model and test cases
 ------------------------------

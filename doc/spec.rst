@@ -717,8 +717,9 @@ the APB slave sees the clk-domain reset, and one pclk cycle to end the access in
 progress, with margin.
 
 A port's handshake outputs are held inactive while the logic behind it is in reset:
-``din_tready``, ``fetch_valid`` and ``hit_tvalid`` are low while the clk domain is in
-reset, and ``pready`` stays low for new accesses until the clk domain is out of reset.
+``din_tready``, ``fetch_valid`` and ``hit_tvalid`` fall within a cycle of the clk domain
+entering reset and stay low while it is in reset, and ``pready`` stays low for new
+accesses until the clk domain is out of reset.
 
 Flush after reset or abort
 --------------------------
@@ -726,8 +727,9 @@ Flush after reset or abort
 Responses to requests issued before a reset or abort can still arrive afterwards. After
 ``rst_n`` or an abort, ``din_stage`` sends one flush request carrying a 14-bit flush
 number and discards every beat until the empty beat that echoes that number. The flush
-counter is cleared only by a reset of both domains together, so an old flush's echo never
-ends a later flush.
+counter is cleared only where the resets of both domains overlap in the clk domain
+(interface specification, section Flush), so an old flush's echo never ends a later
+flush.
 
 Power domains
 =============
@@ -846,8 +848,8 @@ self-test and the synthesis of control units", section 4, Lemma 3), so about 2.3
 
 The simulation model of the summary bank has a fault hook for the bench. With the
 plusarg ``+sram_fault``, every bank returns, for a read of an address whose bits 7:4 are
-0001, the word stored at that address with bit 0 inverted. The signature must then
-differ from the fault-free one.
+0001, the word stored at the neighbouring address, the read address with bit 0 inverted.
+The signature must then differ from the fault-free one.
 
 Simulation models
 =================
