@@ -485,7 +485,7 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
        change that needs a new pipeline flop needs base layers (specification, sections
        Spare cells and Revision and ECO control).
      - floorplan checks (spare_clusters, spare_ties, scan) and isolation simulation of
-       the base's final netlist
+       the final netlist
    * - AA2
      - S
      - Incremental detailed routing moves neighbouring wires and may stop on nets that
@@ -495,7 +495,8 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
      - The ceiling comes from a dry run of the ECO script and is recorded with the nets
        that moved. The dry run rerouted five nets, all rewired by the script, and no
        clock net, so the ceiling is the six nets that the script rewires.
-     - the change's frozen check and goals; sign-off hold at FF of the change
+     - the change's frozen check and goals and its sign-off hold at FF, in a checkout
+       of commit 352b167
    * - AA3
      - S
      - Asking each reset alone to clear RAIL_HOLD contradicts the interface, which keeps
@@ -503,9 +504,9 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
        reset path from ``presetn`` into the ``clk`` domain.
      - The core reset alone and both resets together clear ECO_CTRL, and an APB reset
        alone keeps it, in the base bench and in the change's bench patch.
-     - resets and bist runs of the base bench; power run of the patched bench;
-       ``make eco-bench-bad`` (copies cleared by ``presetn`` and kept through ``rst_n``
-       are refused); ``make registers-bad`` (a base copy kept through ``rst_n``)
+     - resets, bist and power runs; ``make rail-hold-bad`` (copies cleared by
+       ``presetn`` and kept through ``rst_n`` are refused); ``make registers-bad`` (a
+       copy of ECO_CTRL kept through ``rst_n``)
    * - aa1
      - m
      - The released bench expected ``pslverr`` at 0x050, which REVISION now holds.
@@ -524,14 +525,15 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
      - The room to 53% was read from the standard cells without the well taps that the
        utilization counts, about 250 um2 instead of about 400.
      - Estimate corrected.
-     - utilization check of the base
+     - utilization check
    * - aa4
      - m
      - A stronger or nearer spare mends setup only. A hold miss on the new path from
        ECO_CTRL bit 0 to ``all_idle`` needs a delay in series.
      - The ECO script takes a spare buffer in series on that input when its hold slack
        at FF before routing is under 10 ps.
-     - the ECO script's hold report; sign-off hold at FF of the change
+     - sign-off hold at FF; the ECO script's hold report in a checkout of commit
+       352b167
    * - aa5
      - m
      - ``all_idle`` is fed from lane status through the clamps, so the nearest AND2 to
@@ -539,5 +541,5 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
        release 1.3's baseline.
      - Spares are chosen by query on the supply of their power pin, and the script
        refuses a spare whose supply differs from that of any cell it joins.
-     - ``make eco-check-supply-bad``; isolation simulation of the change's final
-       netlist
+     - isolation simulation of the final netlist; ``make eco-check-supply-bad`` in a
+       checkout of commit 352b167

@@ -12,32 +12,46 @@ and protocols are specified in the interface specification (doc/interface.rst), 
 architecture in the engine specification (doc/spec.rst).
 
 These notes describe release 1.1, which revises the lane's copy engine for a higher lane
-rate, and the sections Release 1.4, Release 1.3 and Release 1.2 give what changed since. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
+rate, and the sections Release 1.5, Release 1.4, Release 1.3 and Release 1.2 give what
+changed since. The outline, PD_LANE, the pins and the bumps stay at their release 1.0.1
 positions, and the rest of the layout is new (final DEF checksum ed99f1dc). Unless a row
 names another source, the figures below come from the release 1.1 run, ``make signoff``
 on a clean checkout of commit ecc453d (runs/release-1.1.rst).
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 is a new layout of the block on the frozen floorplan, the base, and the
-RAIL_HOLD metal change made on it, metal revision 1. The outline, PD_LANE, every pin,
-every bump, the ports, the port budgets and the UPF's domains and isolation are
-unchanged; the UPF adds the lane-side spare gates to PD_LANE by name. The hand-off views
-are those of the metal change, written by ``make eco-views`` from the change's database
-into build/eco/handoff/. The base's views, from ``make views``, are the same but for the
-rewired nets.
+Release 1.5 is a new layout of the block on the frozen floorplan, built from the RTL,
+which holds RAIL_HOLD (ECO_CTRL bit 0, interface specification, section Registers).
+REVISION (0x050) reads 1: the ECO_CTRL bit 0 function first made as metal revision 1 of
+release 1.4 is part of this layout. With RAIL_HOLD set, VDD_LANE stays up between
+searches, and the power manager sees no ``rail_req`` fall until software or a core reset
+clears the bit. The outline, PD_LANE, every pin, every bump, the ports, the port budgets
+and the UPF are those of release 1.4.
 
-For later metal-only changes the base holds 52 clusters of spare gates, 24 on VDD and
+For later metal-only changes the layout holds 52 clusters of spare gates, 24 on VDD and
 28 in PD_LANE on VDD_LANE, each with two NAND2, two NOR2, two inverters, an AOI22, an
 OAI22, an AND2 and a buffer on its own tie-low, named ``spare_vdd_*`` and
 ``spare_lane_*`` (engine specification, section Spare cells). They are part of the
 netlists, the LEF's obstructions and the power figures (leakage only, under 0.4 uW at
-tt). REVISION (0x050) reads the metal revision, 1 in this release, and ECO_CTRL (0x054)
-holds eight bits for changes, of which bit 0 is RAIL_HOLD (interface specification,
-section Registers). With RAIL_HOLD set, VDD_LANE stays up between searches, and the
-power manager sees no ``rail_req`` fall until software clears the bit or the core is
-reset.
+tt). Bits [7:1] of ECO_CTRL (0x054) hold state for such a change, and a new REVISION
+value marks its part.
+
+The hand-off views are written by ``make views`` from the layout's own database into
+build/handoff/ (section Hand-off files). The scripts and patches of release 1.4's metal
+change (eco/, signoff/grep_engine_metal.toml) are kept in the tree outside the build and
+run in a checkout of commit 352b167.
+
+Release 1.4
+===========
+
+Release 1.4 (commit 352b167) is a new layout of the block on the frozen floorplan with
+the spare clusters, REVISION and ECO_CTRL, and the RAIL_HOLD metal change made on its
+routed database, metal revision 1, which is the part handed off. The outline, PD_LANE,
+every pin, every bump, the ports, the port budgets and the UPF's domains and isolation
+are those of release 1.3, and the UPF adds the lane-side spare gates to PD_LANE by name.
+The hand-off views of release 1.4 are those of the metal change, written by ``make
+eco-views`` in a checkout of 352b167 from the change's database into build/eco/handoff/.
 
 .. list-table:: Release 1.4 against release 1.3
    :header-rows: 1
@@ -133,10 +147,10 @@ Release 1.2 is release 1.1 with the read-only register BLOCKS_FETCHED at 0x04C
 final database. The ECO adds 171 cells in PD_TOP on VDD and moves none of release 1.1's
 cells. The outline, PD_LANE, every pin, every bump, the UPF and the port budgets are
 unchanged, and so is every table of these notes that lists them. The hand-off views of
-release 1.2 (``make signoff`` runs ``make eco-views``) are written from the ECO's
-database, build/eco/pnr/7_final.odb, with its DEF, netlists and parasitics, into
-build/eco/handoff/. Release 1.1's own views are built by ``make views`` into
-build/handoff/ and are not handed off with release 1.2.
+release 1.2 are written from the ECO's database, build/eco/pnr/7_final.odb, with its
+DEF, netlists and parasitics, into build/eco/handoff/ by ``make eco-views``, which
+``make signoff`` runs in a checkout of commit fbf5d89. Release 1.1's own views, from
+``make views`` into build/handoff/, are not handed off with release 1.2.
 
 What changes for an integrator, from the release 1.2 run, ``make signoff`` on a clean
 checkout of commit fbf5d89 (runs/release-1.2.rst):
@@ -430,10 +444,9 @@ included, passes an AND gate in PD_TOP (``g_lane[i].u_clamp``) that holds it at 
 ``lane_iso`` is high. The UPF names these gates as its isolation strategy on VDD.
 Signals into PD_LANE need no clamp.
 
-The supply netlist build/pnr/7_final_pg.v of release 1.4's base layout holds 97,379
-instances. Each was compared with the final DEF (its group PD_LANE, its region and its
-special nets) by ``make check-views-physical`` in the release run of 89d3cc1, with this
-result:
+The supply netlist build/pnr/7_final_pg.v of the release run of 89d3cc1 holds 97,379
+instances, and ``make check-views-physical`` compared each with the final DEF (its group
+PD_LANE, its region and its special nets) in that run, with this result:
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +520,9 @@ so, and a slow answer only delays the search.
        sets STATUS.LANES_ON
      - holds VDD_LANE and ``rail_ack``
    * - 3
-     - once no search or self-test is active, every lane is idle and the end record
-       has been transferred: stops the lane clocks, clamps the lane outputs, resets
-       the lanes (2 cycles), then drops ``rail_req``
+     - once no search or self-test is active, every lane is idle, the end record has
+       been transferred and RAIL_HOLD is 0: stops the lane clocks, clamps the lane
+       outputs, resets the lanes (2 cycles), then drops ``rail_req``
      - may switch VDD_LANE off at once, since the lanes are clamped and in reset, and
        drops ``rail_ack`` when the rail is off
    * - 4
@@ -860,9 +873,9 @@ leakage at the three corners of the cell libraries (ss at 0.63 V and 100 C, tt a
      - the idle activity on PD_TOP alone, timed with the ``lanes_off`` constraints
      - as idle
 
-The sequencer powers the lanes down as soon as a search ends, so the workload run never
-holds the lanes idle with the rail up. The idle case therefore takes the activity after
-``rail_ack`` has fallen. The simulation keeps the lane cells powered, so that window
+With RAIL_HOLD at 0, as in the workload run, the sequencer powers the lanes down as soon
+as a search ends, so that run never holds the lanes idle with the rail up. The idle case
+therefore takes the activity after ``rail_ack`` has fallen. The simulation keeps the lane cells powered, so that window
 shows the idle state with the rail still up. The outputs of the lane clock gates do not
 toggle in it, which the table step checks, while ``clk`` still reaches the clock pins of
 the three gates. The window also holds the host's status reads over APB. Note that the

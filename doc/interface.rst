@@ -551,11 +551,11 @@ Every register resets to 0 with the core reset, except ID and REVISION.
    * - 0x050
      - REVISION
      - RO
-     - [7:0] metal revision, 0 in the base layout
+     - [7:0] metal revision, 1
    * - 0x054
      - ECO_CTRL
      - RW
-     - [7:0] reserved for metal-only changes, read back as written, no effect in the base layout
+     - bit 0 RAIL_HOLD, [7:1] reserved for metal-only changes, read back as written
 
 Bits outside the listed fields read as 0 and ignore writes. Literal bytes beyond
 the literal's length are ignored. ``COLUMN_COUNT`` above 65536 is not supported.
@@ -611,37 +611,29 @@ chunk number above 0 are not counted, and a self-test issues no fetch request. A
 transfer shows in the count two ``clk`` cycles after its handshake. The register was added in
 release 1.2.
 
-REVISION tells a part whose wiring was changed by a metal-only change from the base
-part. Its low byte is the metal revision, 0 in release 1.4's base layout, and each
-metal-only change that alters function sets a new value. Bits [31:8] read as 0.
+REVISION tells apart parts whose wiring differs by a metal-only change. Its low byte
+is the metal revision, and each metal-only change that alters function sets a new
+value. It reads 1: ECO_CTRL bit 0 (RAIL_HOLD), first made as metal revision 1 of
+release 1.4, is part of this layout. Bits [31:8] read as 0.
 
-ECO_CTRL holds eight bits for metal-only changes, which can take the state that they
-need from it. In the base layout the bits only read back as written. A write is
-accepted at any time, also while SEARCH_BUSY or BIST_BUSY is set. Like every
-configuration register, ECO_CTRL is cleared by the core reset and keeps its value
-through an APB reset alone. A metal revision gives meaning to a bit as follows, and a
-bit without a meaning in the part's revision only reads back.
+ECO_CTRL holds RAIL_HOLD in bit 0 and seven bits for later metal-only changes, which
+can take the state that they need from them. A write is accepted at any time, also
+while SEARCH_BUSY or BIST_BUSY is set. Like every configuration register, ECO_CTRL is
+cleared by the core reset and keeps its value through an APB reset alone.
 
-.. list-table:: ECO_CTRL by metal revision
+.. list-table:: ECO_CTRL
    :header-rows: 1
-   :widths: 12 8 20 60
+   :widths: 12 20 68
 
-   * - revision
-     - bit
+   * - bit
      - name
      - meaning
    * - 0
-     - [7:0]
-     -
-     - no effect
-   * - 1
-     - 0
      - RAIL_HOLD
      - while 1, no power-down starts, so VDD_LANE stays up between searches once it is up (see `Power`_)
-   * - 1
-     - [7:1]
+   * - [7:1]
      -
-     - no effect
+     - no effect, read back as written
 
 RAIL_HOLD serves software that runs short searches back to back and would otherwise
 pay the rail's power-up on every START. A power-down that has already started when
@@ -691,11 +683,10 @@ Power-up starts on an accepted START or BIST_START while the rail is off. The
 engine raises ``rail_req``, waits for ``rail_ack``, runs the lane clocks with the
 lanes held in reset for 16 cycles, releases the reset and two cycles later opens
 the clamps, and LANES_ON is then set. No block is decoded before LANES_ON.
-Power-down starts when no search or self-test is active, every lane is idle and
-the end record has been transferred, and in metal revision 1 only while RAIL_HOLD
-is 0. The engine stops the lane clocks, clamps
-the lane outputs, resets the lanes, drops ``rail_req`` and waits for ``rail_ack``
-to fall. After the core reset the engine holds ``rail_req`` low and waits for
+Power-down starts when no search or self-test is active, every lane is idle, the
+end record has been transferred and RAIL_HOLD is 0. The engine stops the lane
+clocks, clamps the lane outputs, resets the lanes, drops ``rail_req`` and waits for
+``rail_ack`` to fall. After the core reset the engine holds ``rail_req`` low and waits for
 ``rail_ack`` to be low before any power-up.
 
 A power-up that has started always completes, and a power-down that has started

@@ -507,8 +507,8 @@ A cluster is 11 cells of 0.729 um2 in 2.7 um of one row. It holds no flop. A tie
 flop would be an unclocked register that stays unknown in the four-state and isolation
 simulations and that the scan and unclocked-pin checks refuse, and a clocked one would
 change the scan chains and the clock tree. State for a later change therefore comes from
-the ECO_CTRL register at 0x054, and a change that needs a new flop, such as a new
-pipeline stage, needs new base layers.
+bits [7:1] of the ECO_CTRL register at 0x054, and a change that needs a new flop, such
+as a new pipeline stage, needs new base layers.
 
 Every standard cell must have a cluster on its own supply within 25 um, measured as the
 straight-line distance between the centre of the cell and the centre of the cluster. A
@@ -774,7 +774,7 @@ Power sequence
    * - on
      - 1
      - open (STATUS.LANES_ON)
-     - no search or BIST, every lane idle, end record accepted
+     - no search or BIST, every lane idle, end record accepted, RAIL_HOLD 0
    * - stop
      - 1
      - clock off, then clamped and in reset
@@ -873,8 +873,10 @@ ECO on release 1.1's routed database and joined the RTL in release 1.3. The load
 of release 1.3 (section Clock gating of the always-on units) are the other change, made
 for the always-on rail's idle power that the power table of release 1.1 showed.
 REVISION and ECO_CTRL (section Revision and ECO control) entered in release 1.4, so
-that a part changed in metal can be told from the base part and a metal-only change
-has state to draw on.
+that parts that differ by a metal-only change can be told apart and such a change has
+state to draw on. RAIL_HOLD (ECO_CTRL bit 0), first made as metal revision 1 of release
+1.4 for software that runs short searches back to back, is part of the RTL, and
+REVISION reads 1.
 
 Blocks fetched
 ==============
@@ -911,26 +913,27 @@ counter-bench-bad`` requires the bench to refuse three faulty counters.
 Revision and ECO control
 ========================
 
-Release 1.4 prepares the block for metal-only changes. Spare gates stand in the
-standard-cell rows of both supplies (section Spare cells), and two registers of the
-engine-side register block, both on ``clk``, serve the changes that use them
-(interface specification, section Registers).
+Spare gates for metal-only changes stand in the standard-cell rows of both supplies
+(section Spare cells), and two registers of the engine-side register block, both on
+``clk``, serve the changes that use them (interface specification, section Registers).
 
 REVISION (0x050) reads the metal revision in bits [7:0]. Each bit comes from its own
 ``metal_tie`` wrapper, ``u_regs.u_engine.g_revision[i].u_tie``, which holds a tie-high
 cell (``u_high``) and a tie-low cell (``u_low``) of which only the one that the
 parameter selects drives the bit. A metal-only change sets a bit by moving its net from
-one tie to the other, so the revision needs no logic and no new cell. The base layout
-reads 0.
+one tie to the other, so the revision needs no logic and no new cell. The RTL sets
+revision 1 (``METAL_REVISION`` in rtl/engine_regs.sv), the revision that has RAIL_HOLD.
 
 ECO_CTRL (0x054) is an eight-bit register with a write decode of its own, outside the
-configuration range that SEARCH_BUSY protects, so software can set it at any time. In the
-base layout its flops only feed the read multiplexer. A metal-only change that needs a
-mode bit or a chicken bit takes it from ECO_CTRL, through spare gates, because no spare
-flop is placed. A change that needs a new pipeline register, or state that ECO_CTRL
-cannot give, needs base layers. The register is cleared by the core reset and kept
-through an APB reset alone, like the other configuration registers, so a change built
-on it never needs a new reset path from ``presetn`` into the ``clk`` domain.
+configuration range that SEARCH_BUSY protects, so software can set it at any time. Bit
+0 is RAIL_HOLD, which enters the power sequencer's idle term (``all_idle``), so no
+power-down starts while it is 1. Bits [7:1] only feed the read multiplexer. A
+metal-only change that needs a mode bit or a chicken bit takes it from those bits,
+through spare gates, because no spare flop is placed. A change that needs a new
+pipeline register, or state that ECO_CTRL cannot give, needs base layers. The register
+is cleared by the core reset and kept through an APB reset alone, like the other
+configuration registers, so a change built on it never needs a new reset path from
+``presetn`` into the ``clk`` domain.
 
 Verification
 ============
@@ -961,7 +964,9 @@ reference model (model/) on the cases in tests/cases/, in twelve runs.
    * - random_start
      - a search from a random start state
    * - power
-     - a start in each phase of the rail handshake
+     - a start in each phase of the rail handshake, and RAIL_HOLD set while the rail
+       is off and during a power-down, cleared while idle and during a search, cleared
+       by ``rst_n`` and kept through ``presetn``
    * - bist, bist_fault
      - the fault-free signature, and a changed one with the SRAM model's fault hook;
        ECO_CTRL written during a self-test
