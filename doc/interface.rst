@@ -484,8 +484,10 @@ access crosses to the ``clk`` domain by a four-phase handshake, during which
 ``pready`` is low. An access after at least one idle ``pclk`` cycle has four wait
 states. One whose setup phase begins at the edge where the one before completes has
 five, while the handshake of the one before returns to idle. No access outside
-reset has more. While the APB side sees a core reset an access waits for its
-end (see `Resets in operation`_).
+reset has more. An access whose access phase begins while the APB side is in reset
+waits until it leaves reset, which gives seven wait states when the access phase
+begins at the first ``pclk`` edge after ``presetn`` rises. While the APB side sees a
+core reset an access waits for its end (see `Resets in operation`_).
 Every register resets to 0 with the core reset, except ID and REVISION.
 
 .. list-table::
