@@ -500,10 +500,11 @@ Rail handshake
 
 The power manager sees a four-phase handshake on two wires: ``rail_req`` from the block
 and ``rail_ack`` back. ``rail_req`` is a register on ``clk``, and ``rail_ack`` is
-asynchronous and enters one two-flop synchronizer on ``clk``. ``rail_req`` changes only
-when the synchronized ``rail_ack`` equals it, so the manager must answer each edge of
-``rail_req`` with one edge of ``rail_ack``, without glitches. It may take any time to do
-so, and a slow answer only delays the search.
+asynchronous and enters one two-flop synchronizer on ``clk``. Except in a reset of both
+domains together, ``rail_req`` changes only when the synchronized ``rail_ack`` equals
+it, so the manager must answer each edge of ``rail_req`` with one edge of ``rail_ack``,
+without glitches. It may take any time to do so, and a slow answer only delays the
+search.
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +532,26 @@ so, and a slow answer only delays the search.
 
 The lanes therefore decode no earlier than about 20 ``clk`` cycles after ``rail_ack``
 rises. A power-up that has started always completes, and a power-down always completes
-before the next power-up. While ``rst_n`` is asserted ``rail_req`` is low, and after the
-reset the block waits for ``rail_ack`` to be low before its first power-up. With
-``test_mode`` high, gates after the sequencer hold ``rail_req`` high, the clamps open
-and the lane reset released, so VDD_LANE must be up for scan test. The power sequence
-is specified in doc/spec.rst, section Power sequence, and in doc/interface.rst, section
-Power.
+before the next power-up.
+
+A core reset keeps the handshake's phase, so the manager is never owed an edge. An
+answered ``rail_req`` falls right after the third ``clk`` edge after ``rst_n`` falls. A
+rise of ``rail_req`` that ``rail_ack`` has not yet answered is held, through the reset
+and after it, until ``rail_ack`` rises, and ``rail_req`` falls right after the third
+``clk`` edge after that, with the lanes clamped and in reset throughout. After the reset
+the block waits for ``rail_ack`` to be low before its next power-up. The block tells a
+reset of both domains from a core reset alone by a second two-flop synchronizer, which
+takes ``presetn`` into ``clk``. When ``rst_n`` and ``presetn`` are low together for 5 ns
+or more, as at power-on, ``rail_req`` is low after the third ``clk`` edge after the
+later of the two falls even if its rise is unanswered. The power manager must then be
+reset with the block or have answered every edge of ``rail_req``. A ``presetn`` that
+stays high from 5 ns before ``rst_n`` falls until 5 ns after it rises leaves
+``rail_req`` to the core reset's rule.
+
+With ``test_mode`` high, gates after the sequencer hold ``rail_req`` high, the clamps
+open and the lane reset released, so VDD_LANE must be up for scan test. The power
+sequence is specified in doc/spec.rst, section Power sequence, and in doc/interface.rst,
+section Power.
 
 Clocks and resets
 =================
@@ -565,13 +580,13 @@ Clocks and resets
      - at least 60 ns low, with both clocks running
      -
 
-Both clocks must run while either reset is low, and ``pclk`` may stop while both
-resets are high and no access is in progress. Each reset asserts asynchronously and
-is released through its own synchronizer: the logic behind it is in reset from the
-second edge of its clock after the input falls until the fourth edge after it rises.
-The reset inputs reach only their synchronizers, within 1 ns of wire, and have no hold
-check. In scan shift both clock ports run at 100 MHz with ``scan_en`` and ``test_mode``
-high.
+Both clocks must run while either reset is low, and ``pclk`` may stop while both resets
+are high and no access is in progress. Each reset asserts asynchronously and is released
+through its own synchronizer: the logic behind it is in reset from the second edge of
+its clock after the input falls until the fourth edge after it rises. ``presetn`` also
+enters a plain two-flop synchronizer on ``clk`` (section Rail handshake). The reset
+inputs reach only their synchronizers, within 1 ns of wire, and have no hold check. In
+scan shift both clock ports run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 Port budgets count from the mean clock arrival at the block's registers. The arrivals
 that the release 1.1 run's sign-off measured in the func mode are below. The same run
@@ -654,7 +669,7 @@ constraints/scan_shift.sdc, which source clocks.sdc, ports.sdc and crossings.sdc
      - held at 1
    * - ``rail_ack``, ``rst_n``, ``presetn``
      - none
-     - at most one ``clk`` period (1 ns) of wire to the synchronizer, no hold check
+     - at most one ``clk`` period (1 ns) of wire to each synchronizer, no hold check
      - the same bound at the 10 ns period
 
 In lanes_off, case analysis also holds every clamp gate closed and the lane clock gates

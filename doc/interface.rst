@@ -218,11 +218,12 @@ domain. The ``pclk`` side of the APB port holds no state besides its handshake.
 No port accepts a transfer while the logic behind it is in reset. ``din_tready``
 and ``hit_tvalid`` fall right after the second ``clk`` edge after ``rst_n`` falls
 and ``fetch_valid`` right after the third, and all three stay low up to and
-including the fourth edge after ``rst_n`` rises. ``pready`` falls right after the
-third ``pclk`` edge after ``presetn`` falls and stays low while the APB side is in
-reset. A transfer at the edge named or an earlier one completes normally. While
-the core is in reset APB accesses wait with ``pready`` low. The outcome of each
-reset in mid-traffic is given in `Resets in operation`_.
+including the fourth edge after ``rst_n`` rises. ``rail_req`` keeps the rail
+handshake's phase through a core reset and falls as `Power`_ gives. ``pready`` falls
+right after the third ``pclk`` edge after ``presetn`` falls and stays low while the
+APB side is in reset. A transfer at the edge named or an earlier one completes
+normally. The outcome of each reset in mid-traffic, APB accesses during a core reset
+included, is given in `Resets in operation`_.
 
 Search
 ------
@@ -486,8 +487,9 @@ states. One whose setup phase begins at the edge where the one before completes 
 five, while the handshake of the one before returns to idle. No access outside
 reset has more. An access whose access phase begins while the APB side is in reset
 waits until it leaves reset, which gives seven wait states when the access phase
-begins at the first ``pclk`` edge after ``presetn`` rises. While the APB side sees a
-core reset an access waits for its end (see `Resets in operation`_).
+begins at the first ``pclk`` edge after ``presetn`` rises. An access that meets a core
+reset either ends with ``pslverr`` or waits for the reset to end (see `Resets in
+operation`_).
 Every register resets to 0 with the core reset, except ID and REVISION.
 
 .. list-table::
@@ -541,11 +543,11 @@ Every register resets to 0 with the core reset, except ID and REVISION.
    * - 0x044
      - SURVIVORS
      - RO
-     - survivor mask bits [31:0] of the last probed column
+     - survivor mask bits [31:0] of the last column whose probe has ended, 0 from the core reset until the first probe ends
    * - 0x048
      - SURVIVORS_HI
      - RO
-     - survivor mask bits [63:32] of the last probed column
+     - survivor mask bits [63:32] of the same column, 0 from the core reset until the first probe ends
    * - 0x04C
      - BLOCKS_FETCHED
      - RO
@@ -679,7 +681,8 @@ Power
 VDD_LANE is requested with ``rail_req`` and reported by ``rail_ack``, which the
 engine synchronizes. The power manager raises ``rail_ack`` some time after
 ``rail_req`` rises and drops it some time after ``rail_req`` falls. ``rail_req``
-changes only when the synchronized ``rail_ack`` equals it.
+changes only when the synchronized ``rail_ack`` equals it, except when both resets
+are low together (see below).
 
 Power-up starts on an accepted START or BIST_START while the rail is off. The
 engine raises ``rail_req``, waits for ``rail_ack``, runs the lane clocks with the
@@ -688,8 +691,19 @@ the clamps, and LANES_ON is then set. No block is decoded before LANES_ON.
 Power-down starts when no search or self-test is active, every lane is idle, the
 end record has been transferred and RAIL_HOLD is 0. The engine stops the lane
 clocks, clamps the lane outputs, resets the lanes, drops ``rail_req`` and waits for
-``rail_ack`` to fall. After the core reset the engine holds ``rail_req`` low and waits for
-``rail_ack`` to be low before any power-up.
+``rail_ack`` to fall.
+
+A core reset keeps the handshake's phase, so the power manager is never owed an edge.
+A high ``rail_req`` that ``rail_ack`` has answered falls right after the third ``clk``
+edge after ``rst_n`` falls. One not yet answered stays high, through the reset and
+after it, and falls right after the third ``clk`` edge after ``rail_ack`` rises, with
+the lanes clamped and in reset throughout. After the core reset the engine waits for
+``rail_ack`` to be low before any power-up. When ``rst_n`` and ``presetn`` are low
+together for 5 ns or more, as at power-on, ``rail_req`` is low after the third ``clk``
+edge after the later of the two falls, answered or not. The power manager must then be
+reset with the engine or have answered every edge of ``rail_req``. A ``presetn`` that
+stays high from 5 ns before ``rst_n`` falls until 5 ns after it rises leaves
+``rail_req`` to the core reset's rule.
 
 A power-up that has started always completes, and a power-down that has started
 always completes before the next power-up begins. Between two searches the rail
@@ -819,8 +833,8 @@ resource. Where it says that the order is free, either outcome is correct.
      - power-up, then the search
    * - START or BIST_START during power-up
      - ``pslverr`` while SEARCH_BUSY or BIST_BUSY is set. After ABORT has ended the search, accepted and served once the power-up completes.
-   * - START while the engine waits for ``rail_ack`` low after a core reset
-     - accepted, power-up follows once ``rail_ack`` has fallen
+   * - START while the engine waits on ``rail_ack`` after a core reset
+     - accepted, power-up follows once ``rail_ack`` has answered a request held through the reset, if any, and has fallen
    * - START or BIST_START during power-down
      - accepted, served after ``rail_ack`` has fallen, then a new power-up
    * - ABORT during a search
@@ -862,19 +876,23 @@ Resets in operation
    * - reset
      - outcome
    * - ``rst_n`` alone
-     - The core returns to idle. A search or self-test stops, and no end record is sent for a killed search. The records sent before the reset are a prefix of the search's records. The hit buffers are emptied and every register returns to its reset value, so the configuration must be written again. ``rail_req`` falls and the lanes are clamped and reset, and after the release the engine waits for ``rail_ack`` low before any power-up. The first fetch request after the release is a flush (see `Flush`_).
+     - The core returns to idle. A search or self-test stops, and no end record is sent for a killed search. The records sent before the reset are a prefix of the search's records. The hit buffers are emptied and every register returns to its reset value, so the configuration must be written again. The lanes are clamped and reset. ``rail_req`` falls once ``rail_ack`` has answered its rise, during the reset or after it, and the engine then waits for ``rail_ack`` low before any power-up (see `Power`_). The first fetch request after the release is a flush (see `Flush`_).
    * - ``presetn`` alone
      - The APB side returns to idle and drops its request. A search or self-test goes on, and the configuration, BLOCKS_FETCHED and ECO_CTRL are kept. A write in progress when ``presetn`` asserts may or may not take effect. After the release the APB side waits for the acknowledge to be low before it starts the next access.
    * - both together
-     - both of the above, and the flush counter is cleared if they overlap long enough (see `Flush`_)
+     - both of the above, except that ``rail_req`` falls even if ``rail_ack`` has not answered its rise (see `Power`_), and the flush counter is cleared if they overlap long enough (see `Flush`_)
 
-The APB side sees the core reset through a synchronizer. An access in progress
-when it sees the reset ends with ``pslverr``, and a new access waits with
-``pready`` low until the core is out of reset and the acknowledge is low. Because
-the core reset clears every register, an access that overlaps it leaves no effect
-whether it completes or ends with ``pslverr``. The core acts only on a rising
-request that follows a low request seen since its own reset, so a request that
-was high across a core reset is never taken.
+The APB side sees the core reset through a synchronizer, at the third or fourth
+``pclk`` edge after the core enters reset (21 to 42 ns after ``rst_n`` falls). An
+access whose access phase began before that edge and does not complete at it ends
+with ``pslverr`` at the next edge, whether it was waiting behind the access before it
+or its request had already crossed. An access whose access phase begins at that edge
+or later waits with ``pready`` low until the core is out of reset and the acknowledge
+is low, and is then carried out on the reset values of the registers. An access that
+completes at that edge or earlier, or ends with ``pslverr``, acted before the reset or
+not at all, and the reset clears whatever it wrote or started. The core acts only on
+a rising request that follows a low request seen since its own reset, so a request
+that was high across a core reset is never taken.
 
 After either reset ends, the first transfer on each port can take place as soon
 as the port's ready or valid signal allows it, with no further delay required.

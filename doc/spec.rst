@@ -86,13 +86,15 @@ load holds the data-in port for at most eight beats ahead of any lane chunk.
 Probe
 -----
 
-The probe unit walks the trigrams of the literals of three bytes or more, one per
-cycle, in the order literal 0 to 3 and position ascending. A literal of n bytes has n-2
+The probe unit walks the trigrams of the literals of three bytes or more, one per cycle,
+in the order literal 0 to 3 and position ascending. A literal of n bytes has n-2
 trigrams, so a search has at most 24. Each trigram is hashed into one 8-bit address per
 bank. The eight 64-bit reads are ANDed and registered in the cycle in which the read
-data arrives, then ANDed into the survivor mask. A literal shorter than three bytes
-prunes nothing. The hash functions are given in the interface specification. Note that
-the hashes of banks k and k+4 differ only by a rotation by four bits and their
+data arrives, then ANDed into the survivor mask. When the probe ends (``probe_done``)
+the mask is also copied into ``survivors``, the 64-bit register that SURVIVORS and
+SURVIVORS_HI read, while the scheduler takes the mask itself. A literal shorter than
+three bytes prunes nothing. The hash functions are given in the interface specification.
+Note that the hashes of banks k and k+4 differ only by a rotation by four bits and their
 constants, so a summary made by the rule has the same bits set in both, and the eight
 partitions prune as four would.
 
@@ -612,7 +614,10 @@ acknowledge. Address, write flag and write data are held while the request is hi
 read data and the error flag are held while the acknowledge is high. The clk side acts
 only on a rising request after it has seen the request low since its own reset.
 ``rail_ack`` is asynchronous and passes a two-flop synchronizer. The reset of each domain
-is synchronized into the other. No synchronizer stage carries a reset.
+is synchronized into the other. The power sequencer also takes ``presetn`` straight from
+its port through a two-flop synchronizer on ``clk``, so that a reset of both domains
+together, as at power-on, can clear ``rail_req`` (section Power sequence). No
+synchronizer stage carries a reset.
 
 Clock gating of the always-on units
 ===================================
@@ -658,7 +663,9 @@ of at most 16 flops each: 19 for the input slice, 17 for the output slice, 2 for
 ``trigram`` and 4 for ``read_and``. No data multiplexer per bit is used, because the
 register's clock pin would still toggle. Every new gate's test enable is joined to
 ``scan_en`` in layout, as for the other inferred gates, and the gated flops stay in
-their scan chains.
+their scan chains. The probe unit's ``survivors`` (64 bits) also loads only on
+``probe_done``, behind four more of these gates. Unlike the registers of the table it is
+cleared by the core reset, so it is never unknown.
 
 A held register is unknown from power-up until its first load. Every read of one is
 qualified by its valid: ``in_data``, ``in_keep``, ``in_tid`` and ``in_last`` are read
@@ -702,15 +709,17 @@ port untimed. The kit's scan flops have no asynchronous reset.
      - What it clears
    * - ``rst_n`` alone
      - 60 ns, with both clocks running
-     - the whole clk domain: search and BIST stop without an end record, lanes are reset
-       and powered down, hit buffers are emptied; after release one flush is sent before
-       any other fetch request; the APB access in progress ends with ``pslverr``
+     - the whole clk domain: search and BIST stop without an end record, lanes are
+       clamped, reset and powered down once ``rail_ack`` has answered ``rail_req``, hit
+       buffers are emptied; after release one flush is sent before any other fetch
+       request; an APB access whose access phase began before the APB slave sees the
+       reset ends with ``pslverr``
    * - ``presetn`` alone
      - 60 ns, with both clocks running
      - the APB slave only; a search or BIST goes on and the registers keep their values
    * - both together
      - 60 ns
-     - both of the above, and the flush counter
+     - both of the above, the flush counter, and ``rail_req`` whether answered or not
 
 The 60 ns cover the four clk stages of the reset pipeline, the two pclk stages in which
 the APB slave sees the clk-domain reset, and one pclk cycle to end the access in
@@ -752,9 +761,9 @@ Power sequence
      - Lanes
      - Leaves when
    * - wait for ack low (reset state)
-     - 0
+     - kept from before the reset until synchronized ``rail_ack`` is 1, then 0
      - clamped, in reset, clock off
-     - synchronized ``rail_ack`` is 0
+     - ``rail_req`` and synchronized ``rail_ack`` are 0
    * - off
      - 0
      - clamped, in reset, clock off
@@ -784,10 +793,12 @@ Power sequence
      - clamped, in reset, clock off
      - synchronized ``rail_ack`` is 0
 
-``rail_req`` changes only when the synchronized ``rail_ack`` equals it. A start during
-power-down is served once the lanes are off, by a new power-up. After ``test_mode`` is
-set, library gates after the sequencer open the clamps, hold ``rail_req`` high and
-release the lane reset, so that scan shift reaches the lane chains.
+``rail_req`` changes only when the synchronized ``rail_ack`` equals it, through a core
+reset too. Only a core reset while the synchronized ``presetn`` is low clears it at
+once, which also gives it a known value from power-on. A start during power-down is
+served once the lanes are off, by a new power-up. After ``test_mode`` is set, library
+gates after the sequencer open the clamps, hold ``rail_req`` high and release the lane
+reset, so that scan shift reaches the lane chains.
 
 In the ``lanes_off`` timing mode, case analysis holds the clamps on and the lane clock
 enables low.
