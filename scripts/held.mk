@@ -96,10 +96,10 @@ probe-bad: $(RTL_FILES) $(BENCH_FILES) $(PROBE_BAD_PATCHES)
 	done; \
 	echo "$@: all $(words $(PROBE_BAD_PATCHES)) faulty copies refused"
 
-# $(call bench_bad,FOLDER,RUN,EXPECT,COPIES) puts each patch in FOLDER on a copy
-# of rtl/ under COPIES and runs the bench alone with RUN. EXPECT maps the name of
-# each patch to the pattern that the first failure must match, as
-# NAME:PATTERN|NAME:PATTERN.
+# $(call bench_bad,FOLDER,RUN,EXPECT,COPIES[,RUNS]) puts each patch in FOLDER on a
+# copy of rtl/ under COPIES and runs the bench alone with RUN. EXPECT maps the name
+# of each patch to the pattern that the first failure must match, as
+# NAME:PATTERN|NAME:PATTERN. RUNS gives a patch another run, as NAME:RUN NAME:RUN.
 define bench_bad
 @test -n "$(wildcard $(1)/*.patch)" || { echo "$@: FAIL: cannot run, no patch in $(1)/"; exit 1; }
 @echo '$(3)' | tr '|' '\n' | while IFS=: read -r name pattern; do \
@@ -109,19 +109,22 @@ done
   name=$$(basename $$patch .patch); \
   pattern=$$(echo '$(3)' | tr '|' '\n' | sed -n "s/^$$name://p"); \
   test -n "$$pattern" || { echo "$@: FAIL: cannot run, no expected failure for $$patch"; exit 1; }; \
+  run=$(2); \
+  for other in $(5); do [ "$${other%%:*}" = "$$name" ] && run=$${other##*:}; done; \
+  test -n "$$run" || { echo "$@: FAIL: cannot run, no bench run for $$patch"; exit 1; }; \
   copy=$(4)/$$name; \
-  log=$$copy/test=$(2).log; \
+  log=$$copy/test=$$run.log; \
   rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
   patch -p1 -s -d $$copy < $$patch || { echo "$@: FAIL: $$patch does not apply"; exit 1; }; \
   $(call sim_bench,$(BENCH_TOP)) $(addprefix $$copy/,$(RTL_FILES)) sim/asap7_cells.v $(BENCH_FILES) \
-    +test=$(2) +period_ns=1 > $$log 2>&1; \
+    +test=$$run +period_ns=1 > $$log 2>&1; \
   first=$$(grep -m 1 "^BENCH FAIL" $$log); \
   if tail -1 $$log | grep -qx 'BENCH PASS' && [ -z "$$first" ]; then \
-    echo "$@: FAIL: the $(2) run passed with $$patch"; exit 1; \
+    echo "$@: FAIL: the $$run run passed with $$patch"; exit 1; \
   elif echo "$$first" | grep -qE "^BENCH FAIL $$pattern"; then \
-    echo "$@: the $(2) run refused $$patch, as it must:"; echo "  $$first"; \
+    echo "$@: the $$run run refused $$patch, as it must:"; echo "  $$first"; \
   else \
-    echo "$@: FAIL: the $(2) run with $$patch did not stop on \"$$pattern\", see $$log"; \
+    echo "$@: FAIL: the $$run run with $$patch did not stop on \"$$pattern\", see $$log"; \
     echo "  $${first:-no BENCH FAIL line}"; exit 1; \
   fi; \
 done; \
@@ -169,6 +172,27 @@ CLEAN_DIRS += $(RAIL_HOLD_BAD_DIR)
 rail-hold-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/rail_hold/*.patch)
 	$(call bench_bad,tests/rail_hold,$(RAIL_HOLD_BAD_RUN),$(RAIL_HOLD_BAD_EXPECT),$(RAIL_HOLD_BAD_DIR))
 
+# The bench must refuse copies of the RTL with each of these faults, in the run
+# that holds its test: an access phase that a core reset meeting it in IDLE does
+# not cut, rail_req dropped by a core reset before its answer, requests recorded
+# before their handshake or while a flush waits behind them, first chunk
+# requests out of survivor order, and SURVIVORS read from the mask being built.
+REPAIRS_BAD_DIR := $(BUILD)/repairs-bad
+REPAIRS_BAD_RUNS := access_run_after_core_reset:resets rail_req_dropped_in_core_reset:power \
+  record_at_commit:malformed first_chunk_out_of_order:many survivors_from_accumulator:banks \
+  transfer_behind_flush_recorded:abort
+REPAIRS_BAD_EXPECT = $(subst | ,|,$(REPAIRS_BAD_LIST))
+REPAIRS_BAD_LIST := access_run_after_core_reset:rst_n [0-9.]+ ns into the setup phase of a write of [0-9a-f]+ to [0-9a-f]+ behind another write: the write ended without pslverr|\
+rail_req_dropped_in_core_reset:rail_req went 0 while rail_ack was 0|\
+record_at_commit:lane 0 starts block [0-9]+ of column 2560 before its previous block has ended|\
+first_chunk_out_of_order:first chunk request of block [0-9]+ column [0-9]+ after that of block [0-9]+ column [0-9]+, ascending survivor order expected|\
+survivors_from_accumulator:SURVIVORS(_HI)? reads [0-9a-f]{8} while the probes of columns [0-9]+ to [0-9]+ may have ended|\
+transfer_behind_flush_recorded:after abort behind a waiting [a-z]+ request: no end record
+CLEAN_DIRS += $(REPAIRS_BAD_DIR)
+
+repairs-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/repairs/*.patch)
+	$(call bench_bad,tests/repairs,,$(REPAIRS_BAD_EXPECT),$(REPAIRS_BAD_DIR),$(REPAIRS_BAD_RUNS))
+
 check-held:
 	@$(MAKE) --no-print-directory held-registers
 	@$(MAKE) --no-print-directory held-bad
@@ -176,5 +200,6 @@ check-held:
 	@$(MAKE) --no-print-directory banks-bad
 	@$(MAKE) --no-print-directory registers-bad
 	@$(MAKE) --no-print-directory rail-hold-bad
+	@$(MAKE) --no-print-directory repairs-bad
 
-.PHONY: held-registers held-bad probe-bad banks-bad registers-bad rail-hold-bad check-held
+.PHONY: held-registers held-bad probe-bad banks-bad registers-bad rail-hold-bad repairs-bad check-held
