@@ -173,16 +173,17 @@ rail-hold-bad: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/rail_hold/*.patch)
 	$(call bench_bad,tests/rail_hold,$(RAIL_HOLD_BAD_RUN),$(RAIL_HOLD_BAD_EXPECT),$(RAIL_HOLD_BAD_DIR))
 
 # The bench must refuse copies of the RTL with each of these faults, in the run
-# that holds its test: an access phase that a core reset meeting it in IDLE does
-# not cut, rail_req dropped by a core reset before its answer, requests recorded
+# that holds its test: an access phase that a core reset meeting it in IDLE or in
+# WAIT_LOW does not cut, rail_req dropped by a core reset before its answer, requests recorded
 # before their handshake or while a flush waits behind them, first chunk
 # requests out of survivor order, and SURVIVORS read from the mask being built.
 REPAIRS_BAD_DIR := $(BUILD)/repairs-bad
-REPAIRS_BAD_RUNS := access_run_after_core_reset:resets rail_req_dropped_in_core_reset:power \
+REPAIRS_BAD_RUNS := access_run_after_core_reset:resets access_run_after_wait_low:resets rail_req_dropped_in_core_reset:power \
   record_at_commit:malformed first_chunk_out_of_order:many survivors_from_accumulator:banks \
   transfer_behind_flush_recorded:abort
 REPAIRS_BAD_EXPECT = $(subst | ,|,$(REPAIRS_BAD_LIST))
-REPAIRS_BAD_LIST := access_run_after_core_reset:rst_n [0-9.]+ ns into the setup phase of a write of [0-9a-f]+ to [0-9a-f]+ behind another write: the write ended without pslverr|\
+REPAIRS_BAD_LIST := access_run_after_core_reset:rst_n -?[0-9.]+ ns into the setup phase of a write of [0-9a-f]+ to [0-9a-f]+ behind another write: the write ended without pslverr|\
+access_run_after_wait_low:rst_n -[0-9.]+ ns into the setup phase of a write of [0-9a-f]+ to [0-9a-f]+ behind another write: the write ended without pslverr|\
 rail_req_dropped_in_core_reset:rail_req went 0 while rail_ack was 0|\
 record_at_commit:lane 0 starts block [0-9]+ of column 2560 before its previous block has ended|\
 first_chunk_out_of_order:first chunk request of block [0-9]+ column [0-9]+ after that of block [0-9]+ column [0-9]+, ascending survivor order expected|\
