@@ -12,7 +12,9 @@ the review of the lane rate revision (release 1.1) added X1 to X5 and m1 to m3, 
 the review of the blocks-fetched ECO (release 1.2) added Y1 to Y4, and the review of
 the always-on power revision (release 1.3) added Z1 to Z3 and z1 to z5. G1 and G2 are
 bench gaps that release 1.3 left open and release 1.4 closes, and the review of the
-design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
+design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5. BB1, BB2
+and bb1 to bb3 are defects of release 1.4's RTL seen at the ports, which release 1.5
+repairs.
 
 .. list-table::
    :header-rows: 1
@@ -543,3 +545,43 @@ design for metal-only changes (release 1.4) added AA1 to AA3 and aa1 to aa5.
        refuses a spare whose supply differs from that of any cell it joins.
      - isolation simulation of the final netlist; ``make eco-check-supply-bad`` in a
        checkout of commit 352b167
+   * - BB1
+     - S
+     - A write whose setup phase follows the previous access's completion waits in the
+       bridge while that access's acknowledge falls. A core reset first seen there sent
+       it back to IDLE, which started it after the reset, so COLUMN_FIRST kept the value
+       or a START ran on the reset configuration.
+     - An access phase open when the bridge first sees the core reset ends with
+       ``pslverr`` in every state.
+     - resets (chained writes); ``make repairs-bad`` (copies without the cut in IDLE
+       and in WAIT_LOW)
+   * - BB2
+     - S
+     - A core reset during a power-up dropped ``rail_req`` before its answer, so the
+       manager owed a rise and a fall. The next power-up took the owed rise as its
+       answer and decoded while the owed fall switched VDD_LANE off.
+     - A raised, unanswered ``rail_req`` stays high through the core reset until
+       ``rail_ack`` rises and is then withdrawn, with the lanes clamped and in reset.
+     - power (manager answering each edge in turn); ``make repairs-bad``
+   * - bb1
+     - m
+     - A request counted as outstanding from its commit to the fetch port's output
+       register, so a stray response with its tag, sent before the handshake, was taken
+       as its answer and shifted every later response.
+     - Requests enter the outstanding record from their handshake, and not while a
+       flush waits behind them.
+     - malformed (strays before the handshake); abort (ABORT behind a waiting
+       request); ``make repairs-bad``
+   * - bb2
+     - m
+     - A lane with no free slot was given the next block, and the round robin then sent
+       a later lane's first chunk request before it.
+     - A lane's first chunk request waits for every older one still to be sent.
+     - every run (order check of the memory responder); many (64 two-chunk blocks);
+       ``make repairs-bad``
+   * - bb3
+     - m
+     - SURVIVORS read the probe's accumulator, which showed all ones and partial masks
+       while a column was probed.
+     - ``survivors`` is loaded from the accumulator at ``probe_done`` and read instead.
+     - banks (SURVIVORS read through 24 dense columns); ``make repairs-bad``

@@ -887,7 +887,11 @@ REVISION and ECO_CTRL (section Revision and ECO control) entered in release 1.4,
 that parts that differ by a metal-only change can be told apart and such a change has
 state to draw on. RAIL_HOLD (ECO_CTRL bit 0), first made as metal revision 1 of release
 1.4 for software that runs short searches back to back, is part of the RTL, and
-REVISION reads 1.
+REVISION reads 1. Five repairs follow failing bench tests (section Verification): a
+core reset cuts an APB access that waits behind the one before it, a core reset keeps
+the rail handshake's phase, requests count as outstanding from their handshake, first
+chunk requests leave in survivor order, and SURVIVORS reads the mask of the last probed
+column.
 
 Blocks fetched
 ==============
@@ -965,34 +969,60 @@ reference model (model/) on the cases in tests/cases/, in twelve runs.
        stalls, register rules, REVISION and ECO_CTRL read, written and written during a
        search
    * - malformed
-     - every error code, an empty block, blocks of exactly 128 and 256 bytes
+     - every error code, an empty block, blocks of exactly 128 and 256 bytes, and
+       responses of 1 to 4 beats carrying the tag of a chunk or summary request that
+       waits with ``fetch_ready`` low, which must be discarded with TAG_ERROR set
    * - offsets
      - match offsets 1 to 48 and longer at every word alignment
    * - resets
      - each reset alone and both together in mid-traffic at the minimum length, swept
        over a register access, an access in the first cycle after each, the stale
-       flush case, and ECO_CTRL cleared by ``rst_n`` and kept through ``presetn``
+       flush case, ECO_CTRL cleared by ``rst_n`` and kept through ``presetn``, and
+       ``rst_n`` from 8.5 ns before to 8.5 ns after the setup phase of the second of two
+       writes with no idle cycle between them, which must end with ``pslverr`` and
+       leave no effect
    * - random_start
      - a search from a random start state
    * - power
-     - a start in each phase of the rail handshake, and RAIL_HOLD set while the rail
-       is off and during a power-down, cleared while idle and during a search, cleared
-       by ``rst_n`` and kept through ``presetn``
+     - a start in each phase of the rail handshake, RAIL_HOLD set while the rail is
+       off and during a power-down, cleared while idle and during a search, cleared by
+       ``rst_n`` and kept through ``presetn``, and ``rst_n`` during a power-up with a
+       power manager that answers each edge of ``rail_req`` in turn 1,500 to 5,000
+       cycles late, with no edge of ``rail_req`` unanswered and LANES_ON never set
+       while VDD_LANE is off
    * - bist, bist_fault
      - the fault-free signature, and a changed one with the SRAM model's fault hook;
        ECO_CTRL written during a self-test
    * - abort
-     - abort at several points of a search, then a full search
+     - abort at several points of a search, then a full search, and ABORT while a
+       request waits with ``fetch_ready`` low, so that it is transferred while the
+       flush waits behind it
    * - many
-     - a search of 1,024 short blocks, with BLOCKS_FETCHED read every 300 cycles
+     - a search of 1,024 short blocks, with BLOCKS_FETCHED read every 300 cycles, and
+       one column of 64 surviving blocks of 200 literal bytes (two chunks each) with
+       responses 1 to 80 cycles late
    * - banks
      - two columns in which each bank alone prunes one block that holds hits, searched
        with one-cycle and with random fetch latency; then ABORT at 33 points around the
        end of the first column's summary load, at least five of them while the banks are
-       read, each followed by START as soon as the end record is taken
+       read, each followed by START as soon as the end record is taken, and SURVIVORS
+       and SURVIVORS_HI read back to back through a search of 24 columns whose summaries
+       have 97% of their bits set
 
 Every run also checks BLOCKS_FETCHED against a count of first chunk transfers taken at
-the fetch port, and against the model's count after every uninterrupted search.
+the fetch port, and against the model's count after every uninterrupted search, that
+first chunk requests leave in ascending survivor order, and that no chunk request or
+record is transferred while ``rail_ack`` is low. The many run's long-block column and
+the banks run's dense columns are generated in the bench rather than by the model.
+
+``make repairs-bad`` requires the bench to refuse seven copies of the RTL, each with
+one fault in the run that holds its test: an access phase not cut by a core reset
+first seen in IDLE, the same in WAIT_LOW, ``rail_req`` dropped by a core reset before
+its answer, requests recorded before their handshake, a request recorded while a flush
+waits behind it, first chunk requests out of survivor order, and SURVIVORS read from
+the mask being built (tests/repairs/). ``make rail-hold-bad`` requires the power run
+to refuse five copies with RAIL_HOLD ignored, stopping a power-up, starting one, lost
+in an APB reset alone or kept through a core reset alone (tests/rail_hold/).
 
 Because banks k and k+4 agree on every summary made by the rule (section Probe), a
 probe unit whose AND leaves out one bank passes every run on such summaries. The banks
