@@ -1,5 +1,7 @@
-# The resets enter only the reset synchronizers, which assert at once and
-# release on the clock: bound the wire to them and drop the hold check.
+# The resets enter only synchronizers: each its own reset synchronizer, which
+# asserts at once and releases on the clock, and presetn also a two-flop
+# synchronizer of the power sequencer. Bound the wire to them and drop the hold
+# check.
 set resets [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency $clk_period -from $resets
 # asynchronous resets: no hold check, the synchronizer releases them
