@@ -42,6 +42,54 @@ build/handoff/ (section Hand-off files). The scripts and patches of release 1.4'
 change (eco/, signoff/grep_engine_metal.toml) are kept in the tree outside the build and
 run in a checkout of commit 352b167.
 
+At the ports, a core reset now cuts an APB access that waits behind the one before it
+and keeps a raised, unanswered ``rail_req`` until ``rail_ack`` answers it (section Rail
+handshake), fetch requests count as outstanding from their handshake, and first chunk
+requests leave in survivor order (interface specification, sections Resets in
+operation, Power and Unexpected responses). The figures of release 1.5 come from
+``make signoff`` on a clean checkout of commit dcd16af (final DEF md5 329e71bc,
+runs/release-1.5.rst).
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - worst setup slack at SS, func / lanes_off
+     - +20.9 / +57.5 ps
+     - +30.7 / +75.2 ps
+   * - worst hold slack at FF, func / lanes_off / scan_shift
+     - +0.7 / +2.6 / +0.7 ps
+     - +9.8 / +9.9 / +6.8 ps
+   * - port skew of ``clk`` at SS
+     - 26.9 ps
+     - 20.9 ps
+   * - power over the peak window (sign-off)
+     - 45.46 mW
+     - 47.20 mW
+   * - VDD with the lanes off, tt (power table)
+     - 7.78 mW
+     - 7.62 mW
+   * - VDD_LANE at peak / at idle with the rail up, tt
+     - 32.10 / 0.51 mW
+     - 34.09 / 0.53 mW
+   * - static drop VDD / VDD_LANE / VSS
+     - 1.09 / 0.89 / 1.04%
+     - 1.06 / 1.01 / 1.07%
+   * - utilization
+     - 52.33%
+     - 52.48%
+   * - scan chains 3, 4 and 5
+     - 2,334, 2,334 and 88 flops
+     - 2,373, 2,373 and 89 flops
+
+The worst hold path of +6.8 ps runs from ``scan_en`` to the scan enable of a bridge
+register in scan shift at FF. The power table of section Power for the power manager
+is release 1.3's. Release 1.5's is in runs/release-1.5.rst, 0.16 to 0.18 mW lower on
+every VDD case and 2.0 mW higher at VDD_LANE's peak, where lane 0's clock tree draws
+more.
+
 Release 1.4
 ===========
 
